@@ -72,12 +72,35 @@ $(BACKEND_DIR)/hilsa_zb.gds: $(BACKEND_DIR)/gds.sha
 	  -rd lef_files="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" > $(BACKEND_LOGS)/gds.log 2>&1 \
 	  || { tail -n 30 $(BACKEND_LOGS)/gds.log; exit 1; }
 
-# hand-off views: GDS, netlist, SPEF and DEF from the route, then LEF, Liberty and SDC
+# hand-off views of the routed block, each corner and each mode in a session of its own
+VIEWS_DIR ?= $(BACKEND_DIR)/views
+HANDOFF_VIEWS = hilsa_zb.gds hilsa_zb.lef hilsa_zb.v \
+  hilsa_zb_slow.lib hilsa_zb_typ.lib hilsa_zb_fast.lib \
+  hilsa_zb_slow.spef hilsa_zb_typ.spef hilsa_zb_fast.spef \
+  hilsa_zb_func.sdc hilsa_zb_shift.sdc hilsa_zb_bist.sdc
+
+define views_session
+@echo "views: $(2)"
+@start=$$(date +%s); $(3) DB=$(BACKEND_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_OPENROAD) $(1) \
+  > $(VIEWS_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(VIEWS_DIR)/logs/$(2).log; exit 1; }; \
+  echo "views: $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# the views of an earlier run are removed first, so that a step that writes nothing
+# is caught by the check at the end
 views: $(BACKEND_DIR)/hilsa_zb.gds
-	$(call backend_stage,flow/views.tcl,views_slow,CORNER=slow)
-	$(call backend_stage,flow/views.tcl,views_typ,CORNER=typ)
-	$(call backend_stage,flow/views.tcl,views_fast,CORNER=fast)
-	@ls $(BACKEND_DIR)/views
+	@mkdir -p $(VIEWS_DIR)/logs
+	@cd $(VIEWS_DIR) && rm -f $(HANDOFF_VIEWS)
+	@cp $(BACKEND_DIR)/hilsa_zb.gds $(BACKEND_DIR)/hilsa_zb.v $(VIEWS_DIR)
+	$(call views_session,flow/views.tcl,slow,CORNER=slow)
+	$(call views_session,flow/views.tcl,typ,CORNER=typ)
+	$(call views_session,flow/views.tcl,fast,CORNER=fast)
+	$(call views_session,flow/views_sdc.tcl,func,MODE=func)
+	$(call views_session,flow/views_sdc.tcl,shift,MODE=shift)
+	$(call views_session,flow/views_sdc.tcl,bist,MODE=bist)
+	@cd $(VIEWS_DIR) && missing=$$(for view in $(HANDOFF_VIEWS); do [ -s $$view ] || echo $$view; done); \
+	  if [ -n "$$missing" ]; then echo "views: missing or empty in $(VIEWS_DIR):" $$missing; exit 1; fi; \
+	  ls -l $(HANDOFF_VIEWS)
 
 # own checks of the clock tree, gating, hold buffers and TopMetal2 spacing
 # every check runs, and the target fails at the end if any of them missed
