@@ -195,8 +195,10 @@ proc scan_input_net {port} {
 }
 
 # scan outputs are tied low in the RTL: the tie cell goes and its loads, the port or
-# the port buffer, take the last flop's output
-proc connect_scan_output {port net} {
+# the port buffer, take the last flop's output through an AND with scan_en
+# the AND holds the port at 0 outside shift, because a chain can end on a flop without
+# a reset, whose output is unknown after reset
+proc connect_scan_output {port net last_flop} {
   set block [ord::get_db_block]
   set tie_net [[$block findBTerm $port] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -215,15 +217,23 @@ proc connect_scan_output {port net} {
   if {![string match sg13g2_tie* $master]} {
     error "$port reaches no tie cell"
   }
+  set name [string map {[ _ ] ""} $port]_hold
+  set hold [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+  $hold setLocation {*}[$last_flop getLocation]
+  $hold setPlacementStatus PLACED
+  [$hold findITerm A] connect $net
+  [$hold findITerm B] connect [scan_input_net scan_en]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  [$hold findITerm X] connect $output_net
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect $output_net
     }
   }
   foreach bterm [$tie_net getBTerms] {
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $output_net
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $tie_net
@@ -239,7 +249,7 @@ foreach chain $chains {
     $scan_input connect $net
     set net [[$flop findITerm Q] getNet]
   }
-  connect_scan_output "scan_out\[$index\]" $net
+  connect_scan_output "scan_out\[$index\]" $net [lindex $chain end]
   puts "scan: chain $index of [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index
 }
