@@ -142,9 +142,11 @@ The readout issues the clear of a word at an edge after the one at which the mac
 Clocks and clock gating
 -----------------------
 
-The ``clk_core`` pin is on the west edge at the middle of the central channel. The trunk runs on Metal5 with strong buffers to a root buffer in the middle of the central channel, and the tree spreads from there along the channel. ``hclk`` has its own small tree in the south-west, where the AHB slave and registers are placed.
+The ``clk_core`` pin is on the west edge at the middle of the central channel. The trunk runs with strong buffers to a root buffer in the middle of the central channel. From the root an H-tree of ``sg13g2_buf_16`` cells reaches eight points, at the eighths of the core's width and the quarters of its height, and each clock gate and each ungated flop hangs on the nearest point. A point that falls on a macro moves north or south into the nearest channel. A gate whose group ends well after the others takes its clock from a higher level of the H-tree. ``hclk`` has its own small tree in the south-west, where the AHB slave and registers are placed.
 
-Clock gates are ``sg13g2_slgcp_1`` cells wrapped in ``hilsa_clock_gate``, with ``scan_en`` on their test enable. Every unit has a gate near the root of its subtree, so an idle unit stops its whole subtree. Every macro port group also has its own gate (for example set 0 depth port A, with the three macros' ``A_CLK`` and ``A_BIST_CLK``, the port flops and the capture flops). A macro's clock pins and the flops that drive its inputs and capture its outputs share that gate, so their clock paths part only below it and the on-chip variation between them stays small.
+Every gate drives only a strong buffer beside it and, for a macro port group, the buffer of the macro clock pins. The tree below each gate buffer is built by the tree builder with clusters of at most 8 sinks, because the kit's fanout limit of 8 binds clock nets too. The groups of flops are then brought to the latest group by buffers ahead of their gates.
+
+Clock gates are ``sg13g2_slgcp_1`` cells wrapped in ``hilsa_clock_gate``, with ``scan_en`` on their test enable. Every unit has a gate near the root of its subtree, so an idle unit stops its whole subtree. The gates of single storage entries (each span-queue entry, readout skid entry and coarse-test data slot) also take ``clk_core`` directly. Their enables already imply the unit's enable, so no gate sits behind another gate and every gate is one level below the root. Every macro port group also has its own gate (for example set 0 depth port A, with the three macros' ``A_CLK`` and ``A_BIST_CLK``, the port flops and the capture flops). A macro's clock pins and the flops that drive its inputs and capture its outputs share that gate, so their clock paths part only below it and the on-chip variation between them stays small.
 
 The macro clock pins lead their port flops by a designed 0.3 ns, held within 0.05 ns at slow and kept at least 0.15 ns at fast. The lead is built by the tree as an offset and is checked at every corner. It gives the read path and the macro input hold their margins, as derived under :ref:`plan-budgets`.
 

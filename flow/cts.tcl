@@ -53,6 +53,22 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# every net of a clock network, through buffers and gates
+proc network_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_gate $inst] || [is_repeater $inst]} {
+      set output_net [[output_of $inst] getNet]
+      if {$output_net ne "NULL"} {
+        lappend nets {*}[network_nets $output_net]
+      }
+    }
+  }
+  return $nets
+}
+
 proc location {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -63,96 +79,93 @@ proc location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
 proc gated_net {gate} {
   [$gate findITerm GCLK] getNet
 }
 
 # clock gates
+# every gate takes its clock straight from a port, so the gates form one level of the tree
 set gates {}
 foreach inst [$block getInsts] {
   if {[is_gate $inst]} {
     lappend gates $inst
   }
 }
-
-proc gate_depth {gate} {
-  set depth 0
-  set net [[$gate findITerm CLK] getNet]
-  while {[set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[is_gate $inst]} {
-      incr depth
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_repeater $inst]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
+foreach gate $gates {
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {![llength [$clock_net getBTerms]]} {
+    error "[$gate getName] takes its clock from [$clock_net getName], not from a port"
   }
-  return $depth
 }
 
 # gate placement
-# a gate goes to the centroid of every flop and macro pin below it, and a gate inside
-# another one goes right beside its parent, so that the parent's own tree stays short
-proc leaf_sinks {gate} {
-  set sinks {}
-  foreach sink [clock_sinks [gated_net $gate]] {
-    set inst [$sink getInst]
-    if {[is_gate $inst]} {
-      lappend sinks {*}[leaf_sinks $inst]
-    } else {
-      lappend sinks $sink
-    }
-  }
-  return $sinks
-}
-
-proc parent_of {gate} {
-  set net [[$gate findITerm CLK] getNet]
-  while {[llength [$net getBTerms]] == 0 && [set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[is_gate $inst]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-set ordered {}
-foreach gate $gates {
-  lappend ordered [list [gate_depth $gate] $gate]
-}
+# a gate goes to the centroid of the flop and macro pins that it drives
 set macro_gates {}
-foreach entry [lsort -integer -index 0 $ordered] {
-  set gate [lindex $entry 1]
-  foreach sink [clock_sinks [gated_net $gate]] {
+foreach gate $gates {
+  set sinks [clock_sinks [gated_net $gate]]
+  if {![llength $sinks]} continue
+  foreach sink $sinks {
     if {[[[$sink getInst] getMaster] isBlock]} {
       dict set macro_gates $gate 1
     }
   }
-  set parent [parent_of $gate]
-  if {$parent ne ""} {
-    $gate setLocation {*}[$parent getLocation]
-    $gate setPlacementStatus PLACED
-    continue
-  }
-  set sinks [leaf_sinks $gate]
-  if {![llength $sinks]} continue
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign [location $sink] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
+  lassign [centroid $sinks] x y
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
   $gate setPlacementStatus PLACED
 }
 puts "cts: [llength $gates] clock gates placed, [dict size $macro_gates] of them for macro port groups"
+
+# points clear of the macros
+# a tree buffer that falls on a macro or its halo moves north or south into the nearest
+# channel, since the channels run east to west
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc clear_point {x y} {
+  set margin [expr {24 * $::dbu}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $::macro_boxes {
+      if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+        set below [expr {[$box yMin] - $margin}]
+        set above [expr {[$box yMax] + $margin}]
+        set y [expr {$y - $below < $above - $y ? $below : $above}]
+        set moved 1
+      }
+    }
+    if {!$moved} break
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  list [expr {min(max($x, [$core xMin] + 5 * $::dbu), [$core xMax] - 5 * $::dbu)}] \
+       [expr {min(max($y, [$core yMin] + 5 * $::dbu), [$core yMax] - 5 * $::dbu)}]
+}
+
+proc add_tree_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [clear_point $x $y] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $net
+}
 
 # trunk
 # strong buffers carry clk_core from its west pin to the root buffer in the middle of
@@ -161,18 +174,8 @@ set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set macro_west ""
-set macro_east ""
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {$macro_west eq "" || [$box xMin] < $macro_west} {
-    set macro_west [$box xMin]
-  }
-  if {$macro_east eq "" || [$box xMax] > $macro_east} {
-    set macro_east [$box xMax]
-  }
-}
+set macro_west [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]]
+set macro_east [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box xMax}]]
 set root_x [expr {($macro_west + $macro_east) / 2}]
 set stages [expr {max(1, int(ceil(($root_x - $pin_x) / (600.0 * $dbu))))}]
 
@@ -192,7 +195,7 @@ proc place_on_row {inst x y} {
 }
 
 set net [[$block findBTerm clk_core] getNet]
-set loads [lmap iterm [$net getITerms] {$iterm disconnect; set iterm}]
+set root_sinks [lmap iterm [$net getITerms] {$iterm disconnect; set iterm}]
 set trunk_master [$db findMaster sg13g2_buf_16]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set name [expr {$stage == $stages ? "clk_core_root" : "clk_core_trunk_$stage"}]
@@ -204,31 +207,122 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
 }
-foreach iterm $loads {
-  $iterm connect $net
-}
 set root_net $net
 puts "cts: trunk of $stages buffers to the root at [format %.1f [expr {$root_x / double($dbu)}]] um"
 
-# inner gates by their outer gate, taken before the tree is built, since the tree
-# builder can leave an inner gate's clock pin unconnected
-set outer_of {}
-foreach gate $gates {
-  set parent [parent_of $gate]
-  if {$parent ne ""} {
-    dict set outer_of $gate $parent
+# distribution
+# an H-tree of strong buffers from the root reaches eight points, at the quarters of
+# the core's height and the eighths of its width; each gate and each ungated flop
+# hangs on the nearest point, through a buffer of its own group where more than
+# eight share a point
+set core [$block getCoreArea]
+set width [expr {[$core xMax] - [$core xMin]}]
+set height [expr {[$core yMax] - [$core yMin]}]
+set leaves {}
+foreach west_east {-1 1} {
+  set x1 [expr {$root_x + $west_east * $width / 4}]
+  set net1 [add_tree_buffer sg13g2_buf_16 clk_core_h1_[expr {$west_east < 0 ? "west" : "east"}] $x1 $pin_y $root_net]
+  foreach side {-1 1} {
+    set x2 [expr {$x1 + $side * $width / 8}]
+    set name2 clk_core_h2_[llength $leaves]
+    set net2 [add_tree_buffer sg13g2_buf_16 $name2 $x2 $pin_y $net1]
+    foreach south_north {-1 1} {
+      set y3 [expr {$pin_y + $south_north * $height / 4}]
+      lappend leaves [list $x2 $y3 $net2]
+    }
   }
 }
 
-# tree
-# the root net, hclk and every gated net are built as trees of their own
-set tree_nets [list [$root_net getName] [[[$block findBTerm hclk] getNet] getName]]
-foreach gate $gates {
-  set net [gated_net $gate]
-  if {$net ne "NULL"} {
-    lappend tree_nets [$net getName]
+set members {}
+foreach sink $root_sinks {
+  lassign [location $sink] x y
+  set best ""
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $index]
+    }
+    incr index
   }
+  dict lappend members [lindex $best 1] $sink
 }
+
+set index 0
+foreach leaf $leaves {
+  lassign $leaf x y parent_net
+  if {![dict exists $members $index]} {
+    incr index
+    continue
+  }
+  set sinks [dict get $members $index]
+  set leaf_net [add_tree_buffer sg13g2_buf_16 clk_core_h3_$index $x $y $parent_net]
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  if {$groups > 8} {
+    error "[llength $sinks] clock sinks on one point of the H-tree"
+  }
+  if {$groups == 1} {
+    foreach sink $sinks {
+      $sink connect $leaf_net
+    }
+  } else {
+    # sinks by x, cut into groups of equal size
+    set keyed [lsort -integer -index 0 [lmap sink $sinks {list [lindex [location $sink] 0] $sink}]]
+    set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set part [lmap entry [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+      if {![llength $part]} continue
+      lassign [centroid $part] group_x group_y
+      set group_net [add_tree_buffer sg13g2_buf_8 clk_core_h4_${index}_$group $group_x $group_y $leaf_net]
+      foreach sink $part {
+        $sink connect $group_net
+      }
+    }
+  }
+  puts "cts: H-tree point $index at [format %.0f [expr {$x / double($dbu)}]] [format %.0f [expr {$y / double($dbu)}]] um with [llength $sinks] sinks in $groups groups"
+  incr index
+}
+
+# gate outputs
+# a gate drives only a strong buffer beside it, and the macro buffer of its port group,
+# because the gate cell is weak and a gate that drove the tree's wires took 0.5 ns;
+# the macro clock pins are taken off before the tree is built, which keeps them out of
+# the tree builder's separate macro level
+set tree_nets [list [[[$block findBTerm hclk] getNet] getName]]
+set macro_buffer_of {}
+set index 0
+foreach gate $gates {
+  set gated [gated_net $gate]
+  set macro_iterms {}
+  set flop_iterms {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_iterms $iterm
+    } else {
+      lappend flop_iterms $iterm
+    }
+  }
+  if {[llength $macro_iterms]} {
+    lassign [centroid $macro_iterms] x y
+    set macro_net [add_tree_buffer sg13g2_buf_8 clk_macro_$index $x $y $gated]
+    foreach iterm $macro_iterms {
+      $iterm disconnect
+      $iterm connect $macro_net
+    }
+    dict set macro_buffer_of $gate [$block findInst clk_macro_$index]
+  }
+  lassign [location [$gate findITerm GCLK]] x y
+  set gate_net [add_tree_buffer sg13g2_buf_16 clk_gate_$index $x $y $gated]
+  foreach iterm $flop_iterms {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  lappend tree_nets [$gate_net getName]
+  incr index
+}
+
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -245,48 +339,6 @@ write_db build/backend/cts_tree.odb
 # timing with the tree
 set ::clock_tree_built 1
 read_constraints constraints/hilsa_zb_func.sdc
-estimate_parasitics -placement
-
-# inner gates
-# a gate inside another one takes its clock from a buffer of its own on the outer gate's
-# output, beside both, rather than from a leaf of the outer gate's tree, which would put
-# the whole outer tree into the inner gate's insertion delay
-proc drop_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {[is_gate $inst] || ![is_repeater $inst]} return
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
-set inner_count 0
-set inner_by_outer {}
-dict for {gate parent} $outer_of {
-  dict lappend inner_by_outer $parent $gate
-}
-dict for {gate inner} $inner_by_outer {
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_inner_$inner_count]
-  set net [odb::dbNet_create $block clk_inner_${inner_count}_net]
-  incr inner_count
-  $net setSigType CLOCK
-  $buffer setLocation {*}[$gate getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [gated_net $gate]
-  [$buffer findITerm X] connect $net
-  foreach child $inner {
-    set clock_input [$child findITerm CLK]
-    set old_net [$clock_input getNet]
-    if {$old_net ne "NULL"} {
-      $clock_input disconnect
-      drop_unloaded $old_net
-    }
-    $clock_input connect $net
-  }
-}
-puts "cts: $inner_count outer gates drive their inner gates through a buffer of their own"
 estimate_parasitics -placement
 
 # late clock arrival at an iterm in ns, by corner
@@ -354,7 +406,8 @@ proc add_delay {cell net loads} {
   set block [ord::get_db_block]
   set name clk_delay_$added_count
   incr added_count
-  set location [um [location [driver_of $net]]]
+  # beside its loads, so that the strong driver keeps the long wire
+  set location [um [centroid $loads]]
   set arguments [list -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
     -buffer_name $name -net_name ${name}_net -location $location]
   if {[catch {insert_buffer {*}$arguments} inst]} {
@@ -369,47 +422,48 @@ proc lead {flops macro_iterms corner} {
   expr {[mean_arrival $flops $corner] - [mean_arrival $macro_iterms $corner]}
 }
 
+# fanout
+# the kit's fanout limit of 8 binds the clock nets too, and the tree builder can leave a
+# top buffer with more, so such a net gets a level of buffers over its loads cut by x
+proc split_fanout {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [location $iterm] 0] $iterm}]]
+  set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set part [lmap entry [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+    if {![llength $part]} continue
+    set name clk_fanout_$::fanout_count
+    incr ::fanout_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins [lmap iterm $part {sta_pin $iterm}] \
+      -buffer_name $name -net_name ${name}_net -location [um [centroid $part]]
+  }
+  expr {1 + [split_fanout $net]}
+}
+
+set fanout_count 0
+set split_nets 0
+foreach port {clk_core hclk} {
+  foreach net [network_nets [[$block findBTerm $port] getNet]] {
+    incr split_nets [expr {[split_fanout $net] > 0}]
+  }
+}
+estimate_parasitics -placement
+puts "cts: $split_nets clock nets over a fanout of 8 split by $fanout_count buffers"
+
 # macro clock lead
-# each port group's macro clock pins move to a buffer of their own on the gate's output,
+# each port group's macro clock pins hang on a buffer of their own on the gate's output,
 # which leads the gate's flop tree by its levels; delay cells ahead of that buffer, or
 # ahead of the flop tree when the lead falls short, then bring it to 0.34 ns at slow,
 # so that it keeps 0.15 ns at fast where the cells are faster
 set lead_target 0.34
-set index 0
 foreach gate [dict keys $macro_gates] {
   set gated [gated_net $gate]
-  set macro_iterms {}
-  foreach sink [clock_sinks $gated] {
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      lappend macro_iterms $sink
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $macro_iterms {
-    lassign [location $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set macro_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_macro_$index]
-  set macro_net [odb::dbNet_create $block clk_macro_${index}_net]
-  $macro_net setSigType CLOCK
-  $macro_buffer setLocation [expr {$sum_x / [llength $macro_iterms]}] [expr {$sum_y / [llength $macro_iterms]}]
-  $macro_buffer setPlacementStatus PLACED
-  [$macro_buffer findITerm A] connect $gated
-  [$macro_buffer findITerm X] connect $macro_net
-  foreach iterm $macro_iterms {
-    set old_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $macro_net
-    if {[llength [$old_net getITerms]] == 1} {
-      # a tree buffer that drove only macro pins is left without a load
-      odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
-      odb::dbNet_destroy $old_net
-    }
-  }
-  incr index
-  estimate_parasitics -placement
+  set macro_buffer [dict get $macro_buffer_of $gate]
+  set macro_iterms [lmap iterm [[[$macro_buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
   set flops [flop_sinks $gated]
   if {![llength $flops]} {
@@ -450,120 +504,128 @@ foreach gate [dict keys $macro_gates] {
 }
 
 # branch balance
-# each group of flops right behind a gate is brought to the latest group by buffers: ahead
-# of the gate when it drives no other gate, otherwise on the leaf nets of its own flops,
-# so that no delay reaches an inner gate; the flops on the root tree are handled alike
+# every group of flops, behind one gate or on the distribution itself, is brought to the
+# latest group of its clock by buffers: ahead of the gate, or on the ungated flops' own
+# leaf nets
 proc clock_port {gate} {
   set net [[$gate findITerm CLK] getNet]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+  while {![llength [$net getBTerms]]} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return ""
     }
-    set inst [$driver getInst]
-    set net "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ([is_gate $inst] ? [[$iterm getMTerm] getName] eq "CLK" : 1)} {
-        set net [$iterm getNet]
-        break
-      }
-    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}
+  [lindex [$net getBTerms] 0] getName
 }
 
-proc group_net {gate} {
-  expr {$gate eq "root" ? $::root_net : [gated_net $gate]}
-}
-
-proc drives_gates {gate} {
-  foreach sink [clock_sinks [group_net $gate]] {
-    if {[is_gate [$sink getInst]]} {
-      return 1
-    }
+proc group_flops {port gate} {
+  if {$gate eq "root"} {
+    return [flop_sinks [[[ord::get_db_block] findBTerm $port] getNet]]
   }
-  return 0
+  flop_sinks [gated_net $gate]
 }
 
-set groups root
-foreach gate $gates {
-  if {[clock_port $gate] eq "clk_core"} {
-    lappend groups $gate
-  }
-}
-
-proc group_means {groups} {
+proc group_report {port groups} {
+  sta::worst_slack_cmd max
   set means {}
   foreach gate $groups {
-    set flops [flop_sinks [group_net $gate]]
-    if {[llength $flops]} {
-      dict set means $gate [mean_arrival $flops slow]
-    }
+    set flops [group_flops $port $gate]
+    if {![llength $flops]} continue
+    set times [lmap flop $flops {arrival $flop slow}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $gate [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $flops]]
   }
   return $means
 }
 
-proc inner_gates {gate} {
-  set inner {}
-  foreach sink [clock_sinks [group_net $gate]] {
-    set inst [$sink getInst]
-    if {[is_gate $inst]} {
-      lappend inner $inst {*}[inner_gates $inst]
-    }
+proc show_groups {port means} {
+  dict for {gate figures} $means {
+    lassign $figures mean earliest latest count
+    puts [format "cts: %-8s %-46s %5d flops, mean %.3f, %.3f to %.3f ns at slow" $port \
+      [expr {$gate eq "root" ? "ungated" : [$gate getName]}] $count $mean $earliest $latest]
   }
-  return $inner
 }
 
-# an outer gate first takes as much delay ahead of itself as its earliest-to-fill inner
-# group allows, which also moves its clock, and so its enable's capture, later
-set means [group_means $groups]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "cts: flop groups from %.3f to %.3f ns at slow" [tcl::mathfunc::min {*}[dict values $means]] $target]
-foreach gate $groups {
-  if {$gate eq "root" || ![drives_gates $gate]} continue
-  set room ""
-  foreach member [concat $gate [inner_gates $gate]] {
-    if {[dict exists $means $member]} {
-      set free [expr {$target - [dict get $means $member]}]
-      set room [expr {$room eq "" ? $free : min($room, $free)}]
+set buffer_step [dict get $delay_cells sg13g2_buf_2]
+foreach port {clk_core hclk} {
+  set groups root
+  foreach gate $gates {
+    if {[clock_port $gate] eq $port} {
+      lappend groups $gate
     }
   }
-  set count [expr {$room eq "" ? 0 : int(($room + 0.03) / [dict get $delay_cells sg13g2_buf_2])}]
-  for {set index 0} {$index < $count} {incr index} {
+  set means [group_report $port $groups]
+  show_groups $port $means
+
+  # late groups
+  # a gate whose group ends well after most others takes its clock from a higher level
+  # of the H-tree, a level for about every 0.18 ns, which lowers the target of the rest
+  set ordered [lsort -real [lmap figures [dict values $means] {lindex $figures 0}]]
+  set reference [lindex $ordered [expr {int(0.8 * ([llength $ordered] - 1))}]]
+  set moved 0
+  dict for {gate figures} $means {
+    if {$gate eq "root"} continue
+    set levels [expr {int(round(([lindex $figures 0] - $reference) / 0.18))}]
     set clock_input [$gate findITerm CLK]
-    add_delay sg13g2_buf_2 [$clock_input getNet] [list $clock_input]
-  }
-}
-
-# then every group is filled up to the latest one, a leaf gate ahead of itself and the
-# others on their flops' leaf nets, where a strong buffer keeps the leaf net's slew
-for {set pass 0} {$pass < 2} {incr pass} {
-  set means [group_means $groups]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  puts [format "cts: balance pass %d, flop groups from %.3f to %.3f ns at slow" $pass [tcl::mathfunc::min {*}[dict values $means]] $target]
-  dict for {gate mean} $means {
-    set count [expr {int(($target - $mean + 0.03) / [dict get $delay_cells sg13g2_buf_2])}]
-    for {set index 0} {$index < $count} {incr index} {
-      if {$gate ne "root" && ![drives_gates $gate]} {
-        set clock_input [$gate findITerm CLK]
-        add_delay sg13g2_buf_2 [$clock_input getNet] [list $clock_input]
-        continue
+    for {set level 0} {$level < $levels} {incr level} {
+      set net [$clock_input getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match clk_core_h* [[$driver getInst] getName]]} break
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {$loads >= 8} break
+      $clock_input disconnect
+      $clock_input connect $parent
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
       }
-      set leaf_nets {}
-      foreach iterm [flop_sinks [group_net $gate]] {
-        dict lappend leaf_nets [$iterm getNet] $iterm
-      }
-      dict for {net loads} $leaf_nets {
-        add_delay sg13g2_buf_8 $net $loads
-      }
+      incr moved
     }
   }
+  if {$moved} {
+    estimate_parasitics -placement
+    set means [group_report $port $groups]
+    puts "cts: $port gates moved up $moved levels of the H-tree"
+    show_groups $port $means
+  }
+
+  # the target stays the latest group's first mean, and the first pass counts each buffer
+  # long, so that no group overshoots and pulls the others after it
+  set target [tcl::mathfunc::max {*}[lmap figures [dict values $means] {lindex $figures 0}]]
+  foreach {pass step} [list 0 [expr {1.25 * $buffer_step}] 1 $buffer_step] {
+    dict for {gate figures} $means {
+      set count [expr {int(($target - [lindex $figures 0] + 0.03) / $step)}]
+      for {set index 0} {$index < $count} {incr index} {
+        if {$gate ne "root"} {
+          set clock_input [$gate findITerm CLK]
+          add_delay sg13g2_buf_2 [$clock_input getNet] [list $clock_input]
+          continue
+        }
+        set leaf_nets {}
+        foreach iterm [group_flops $port $gate] {
+          dict lappend leaf_nets [$iterm getNet] $iterm
+        }
+        dict for {net loads} $leaf_nets {
+          add_delay sg13g2_buf_8 $net $loads
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set means [group_report $port $groups]
+  }
+  show_groups $port $means
+  set all_means [lmap figures [dict values $means] {lindex $figures 0}]
+  puts [format "cts: %s groups from %.3f to %.3f ns at slow, every flop from %.3f to %.3f ns" $port \
+    [tcl::mathfunc::min {*}$all_means] [tcl::mathfunc::max {*}$all_means] \
+    [tcl::mathfunc::min {*}[lmap figures [dict values $means] {lindex $figures 1}]] \
+    [tcl::mathfunc::max {*}[lmap figures [dict values $means] {lindex $figures 2}]]]
 }
-set means [group_means $groups]
-puts [format "cts: flop groups from %.3f to %.3f ns at slow, %d buffers added to the tree" \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added_count]
+puts "cts: $added_count buffers added to balance the tree"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+write_db build/backend/cts_balanced.odb
 
 # timing repair
 repair_design
