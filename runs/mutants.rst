@@ -3,9 +3,29 @@ Mutant runs
 
 The mutant draw comes from each expression's text, so the same mutants return until the code around them changes. The first run with a passing bench (commit 5a74067, ``signoff run signoff/hilsa_zb.toml --only lock,design,bench,mutants``) caught 23 of 30 over all modules and 13 of 20 in control logic, against bars of 26 and 14.
 
-The bench then gained exact ``BLOCKS_DROPPED`` and ``BLOCKS_WALKED`` checks on settled spans (every rewrite lands before the next span reads), near-far partial lines after each BIST, a BIST run in ``test_mode`` that must fail every macro, and bursts that keep the coarse test full. Coverage went to 757 of 757 lines and 283 of 283 branches.
+The bench then gained exact ``BLOCKS_DROPPED`` and ``BLOCKS_WALKED`` checks on settled spans (every rewrite lands before the next span reads), near-far partial lines after each BIST, a BIST run in ``test_mode`` that must fail every macro, and bursts that keep the coarse test full. Coverage went to 757 of 757 lines and 283 of 283 branches. The run at commit 32aa732 then caught 26 of 30 over all modules and 13 of 20 in control logic.
 
-==================.. list-table::
+Two more checks were then added to the BIST run. A BIST of set 1 is started with ``test_mode`` high and ``test_mode`` drops 2 us later, so the first M0 writes of every set 1 macro are held back and every set 1 macro must report a failure (``BIST_FAIL`` reads 0x3F80). This catches mutant 93, whose reads turned into writes pass the color2 macro. Then the clear after a BIST of set 1 is held back by ``test_mode``, so the line that renders in set 1 differs from the model, and two such BISTs, entered after an even and an odd number of lines, must put set 1 at the same place in the following pair of lines, because line control resets the roles at the end of a BIST. This catches mutant 107.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - run
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+     - lines, branches
+   * - commit 32aa732
+     - 26
+     - 13
+     - 757 of 757, 283 of 283
+   * - with the two BIST checks, frozen RTL
+     - 26
+     - 15
+     - 757 of 757, 283 of 283
+
+The survivors of the last run and the reason that no test at the ports sees them:
+
+.. list-table::
    :header-rows: 1
 
    * - mutant
@@ -23,14 +43,10 @@ The bench then gained exact ``BLOCKS_DROPPED`` and ``BLOCKS_WALKED`` checks on s
    * - 26, 98, 103
      - a lost reset
      - the next value comes only from reset flops, and gates are open in reset
-   * - 93
-     - a BIST read of set 1 color2 becomes a write of the expected data
-     - the kit model returns the written data, so March C- still passes
    * - 96
      - a stray clear-done pulse outside a clear
-     - line control ignores it
-   * - 107
-     - ``bist_finished`` ignored for the render role
-     - both sets have just been cleared alike, so the role does not matter
+     - it can occur only on word 479 of a send, after the clear has ended, and line control ignores it
 
-The control bar is listed in signoff/pending. The power-only survivors are covered by the idle clock assertion in the RTL, which the mutant runs leave out because they run without assertions.
+The power-only survivors are covered by the idle clock assertion in the RTL, which the mutant runs leave out because they run without assertions.
+
+A weakness seen while replaying the mutants by hand: with all-ones or random start states and the RTL assertions compiled in, the BIST enable assertion in ``hilsa_line_buffer.sv`` (line 611) fires at 4 ns, while the core reset is still being synchronized, because its guard is the synchronized reset, whose flop starts at 1. The sign-off runs on RTL start from zeros and the netlist runs carry no assertions, so none of them sees it. The assertion needs a guard that waits for the first reset. It is not changed in this run, since the RTL is frozen and the netlist does not depend on it.
