@@ -261,9 +261,27 @@ The macro sizes come from the SRAM datasheets of the three macros (the Area line
      - 14
      - 1.575
 
-The core is sized at 53% utilization, counting standard cells and macros over the core area. With about 0.75 mm2 of cells after scan, clock tree and repair, the core is (1.575 + 0.75) / 0.53 = 4.39 mm2, which at 2:1 is about 2960 x 1480 um. These figures are an estimate until RTL freeze, when the outline is fixed from the synthesized area.
+The core is sized at 53% utilization, counting standard cells and macros over the core area. The floorplan stage measures the synthesized netlist and adds the scan, tree and repair share before it sizes the core. For the frozen RTL the synthesized cells take 663,787 um2 (8,191 flops) and 939,218 um2 with scan and repair, so the core is (1.575 + 0.939) / 0.53 = 4.74 mm2. The fixed outline is below.
 
-From south to north the core holds the set 1 color and coarse strip (191.34 um), channel S1 (80 um), the set 1 depth strip (219.77 um), the central channel, the set 0 depth strip, channel N0 (80 um) and the set 0 color and coarse strip. The central channel takes the rest of the height, 1480 - 2 x (191.34 + 80 + 219.77) = 497.8 um, and absorbs any change when the outline is fixed. The depth strips face the central channel because the lanes of both sets share x positions there. The color and coarse strips face their own channels, which hold their port and capture flops. Set 0 macros are placed in R0 with pins south and set 1 macros in MX with pins north.
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 3076.80
+     - 1538.46
+     - 4,733,534
+   * - die
+     - 3157.44
+     - 1621.62
+     - 5,120,168
+
+The die adds a margin of about 40 um on every side for the supply rails. The core is 2.00:1 and holds the cells and macros at 53.1%. The floorplan stage derives the outline from the synthesized netlist, so it stays fixed while the RTL is frozen.
+
+From south to north the core holds the set 1 color and coarse strip (191.34 um), channel S1 (80 um), the set 1 depth strip (219.77 um), the central channel, the set 0 depth strip, channel N0 (80 um) and the set 0 color and coarse strip. The central channel takes the rest of the height, 555.13 um at the fixed outline. The depth strips face the central channel because the lanes of both sets share x positions there. The color and coarse strips face their own channels, which hold their port and capture flops. Set 0 macros are placed in R0 with pins south and set 1 macros in MX with pins north.
 
 Depth macros stand 60 um apart, so that the color, coarse and BIST buses reach the outer channels on Metal2 and Metal4 between them. A depth strip is 3 x 685.49 + 2 x 60 = 2176.5 um wide. The color and coarse strip (702.83 + 3 x 416.64 = 1952.8 um of macros) starts at the same west edge and its macros stand at least 40 um apart. A column about 440 um wide on the west holds the span queue and setup, and in its southern part the AHB slave, the BIST controller and the registers. A column about 340 um wide on the east holds readout. The widths add up to 440 + 2176.5 + 340 = 2956.5 um. Every macro has a 20 um placement halo, and over the macros only Metal5 is free for signals.
 
@@ -364,7 +382,7 @@ modes                   func, shift (25 MHz), bist (115 MHz)
 span port               3.5 ns in and out, west edge
 pixel port              4.35 ns in and out, east edge
 AHB port                9.0 ns in and out, south edge
-outline                 rectangle of about 2:1 at 53% utilization, fixed at RTL freeze
+outline                 core 3076.80 x 1538.46 um, die 3157.44 x 1621.62 um (5.12 mm2), fixed at RTL freeze
 layers                  signals on Metal1 to Metal5, grid on Metal5 over the macros, TopMetal1 and TopMetal2
 IR drop                 1.6% per rail at the full-load workload's power
 clock tree              insertion at most 3.0 ns, skew at most 0.6 ns, hold buffers under 10% of cell area

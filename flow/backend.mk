@@ -15,11 +15,12 @@ STREAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
 MODE_SDC = constraints/hilsa_zb_mission.sdc constraints/hilsa_zb_crossings.sdc \
   constraints/hilsa_zb_func.sdc constraints/hilsa_zb_shift.sdc constraints/hilsa_zb_bist.sdc
 
-.PHONY: scan cts route gds views backend-checks
+.PHONY: scan cts route eco gds views backend-checks
 
 scan: $(BACKEND_DIR)/scan.odb
 cts: $(BACKEND_DIR)/cts.odb
-route: $(BACKEND_DIR)/final.odb
+route: $(BACKEND_DIR)/routed.odb
+eco: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/hilsa_zb.gds
 
 # a stage runs again only when the content of its inputs changes
@@ -60,9 +61,15 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.sha
 
 # routing, fill and parasitics
 $(eval $(call backend_checksums,route,$(BACKEND_DIR)/cts.odb flow/route.tcl flow/kit.tcl $(MODE_SDC)))
-$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/route.sha
+$(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_stage,flow/route.tcl,route)
-	$(call backend_timing,$@,route,SPEF_SLOW=$(BACKEND_DIR)/hilsa_zb.spef SPEF_FAST=$(BACKEND_DIR)/hilsa_zb.spef)
+	$(call backend_timing,$@,route,SPEF_SLOW=$(BACKEND_DIR)/routed.spef SPEF_FAST=$(BACKEND_DIR)/routed.spef)
+
+# repair on the routed database: electrical limits, hold in every mode, antennas
+$(eval $(call backend_checksums,eco,$(BACKEND_DIR)/routed.odb flow/eco.tcl flow/kit.tcl $(MODE_SDC)))
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/eco.sha
+	$(call backend_stage,flow/eco.tcl,eco,DB_IN=$(BACKEND_DIR)/routed.odb SPEF_IN=$(BACKEND_DIR)/routed.spef DB_OUT=$@ ECO_DIR=$(BACKEND_DIR))
+	$(call backend_timing,$@,final,SPEF_SLOW=$(BACKEND_DIR)/hilsa_zb.spef SPEF_FAST=$(BACKEND_DIR)/hilsa_zb.spef)
 
 # layout stream
 $(eval $(call backend_checksums,gds,$(BACKEND_DIR)/final.odb flow/gds.py))

@@ -285,12 +285,13 @@ foreach leaf $leaves {
 }
 
 # gate outputs
-# a gate drives only a strong buffer beside it, and the macro buffer of its port group,
-# because the gate cell is weak and a gate that drove the tree's wires took 0.5 ns;
-# the macro clock pins are taken off before the tree is built, which keeps them out of
-# the tree builder's separate macro level
+# a gate drives only a strong buffer beside it, because the gate cell is weak and a gate
+# that drove the tree's wires took 0.5 ns, or 1 ns routed; the macro clock pins are
+# taken off until the tree is built, which keeps them out of the tree builder's separate
+# macro level
 set tree_nets [list [[[$block findBTerm hclk] getNet] getName]]
-set macro_buffer_of {}
+set gate_net_of {}
+set macro_pins_of {}
 set index 0
 foreach gate $gates {
   set gated [gated_net $gate]
@@ -304,20 +305,21 @@ foreach gate $gates {
       lappend flop_iterms $iterm
     }
   }
-  if {[llength $macro_iterms]} {
-    lassign [centroid $macro_iterms] x y
-    set macro_net [add_tree_buffer sg13g2_buf_8 clk_macro_$index $x $y $gated]
-    foreach iterm $macro_iterms {
-      $iterm disconnect
-      $iterm connect $macro_net
-    }
-    dict set macro_buffer_of $gate [$block findInst clk_macro_$index]
-  }
-  lassign [location [$gate findITerm GCLK]] x y
+  # the gate leaves a macro for the nearest channel with its buffer, so that legalizing
+  # cannot pull the two apart
+  lassign [clear_point {*}[location [$gate findITerm GCLK]]] x y
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
   set gate_net [add_tree_buffer sg13g2_buf_16 clk_gate_$index $x $y $gated]
   foreach iterm $flop_iterms {
     $iterm disconnect
     $iterm connect $gate_net
+  }
+  dict set gate_net_of $gate $gate_net
+  if {[llength $macro_iterms]} {
+    foreach iterm $macro_iterms {
+      $iterm disconnect
+    }
+    dict set macro_pins_of $gate $macro_iterms
   }
   lappend tree_nets [$gate_net getName]
   incr index
@@ -331,6 +333,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -distance_between_buffers 400 \
   -apply_ndr none
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# the tree builder moves a net's driver to the middle of its tree, so each gate buffer is
+# put back beside its gate, where its strong output takes the long wire
+dict for {gate gate_net} $gate_net_of {
+  set buffer [[driver_of $gate_net] getInst]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -455,15 +465,24 @@ estimate_parasitics -placement
 puts "cts: $split_nets clock nets over a fanout of 8 split by $fanout_count buffers"
 
 # macro clock lead
-# each port group's macro clock pins hang on a buffer of their own on the gate's output,
+# each port group's macro clock pins hang on a buffer of their own on the gate buffer's output,
 # which leads the gate's flop tree by its levels; delay cells ahead of that buffer, or
 # ahead of the flop tree when the lead falls short, then bring it to 0.34 ns at slow,
 # so that it keeps 0.15 ns at fast where the cells are faster
 set lead_target 0.34
+set macro_buffers {}
 foreach gate [dict keys $macro_gates] {
-  set gated [gated_net $gate]
-  set macro_buffer [dict get $macro_buffer_of $gate]
-  set macro_iterms [lmap iterm [[[$macro_buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set gated [dict get $gate_net_of $gate]
+  set macro_iterms [dict get $macro_pins_of $gate]
+  lassign [centroid $macro_iterms] x y
+  set macro_name clk_macro_[llength [dict keys $macro_buffers]]
+  set macro_net [add_tree_buffer sg13g2_buf_8 $macro_name $x $y $gated]
+  foreach iterm $macro_iterms {
+    $iterm connect $macro_net
+  }
+  set macro_buffer [$block findInst $macro_name]
+  dict set macro_buffers $gate $macro_buffer
+  estimate_parasitics -placement
 
   set flops [flop_sinks $gated]
   if {![llength $flops]} {

@@ -38,7 +38,7 @@ global_connect
 detailed_route -output_drc build/backend/reports/route_drc.rpt -output_maze build/backend/reports/route_maze.log \
   -verbose 1
 
-write_db build/backend/routed.odb
+write_db build/backend/route_detailed.odb
 
 # antennas that the detailed routes break
 # one round of diodes on the routed nets; a repair on the global routes ran for over
@@ -53,14 +53,9 @@ if {[check_antennas -report_file build/backend/reports/route_antennas.rpt]} {
 check_antennas -report_file build/backend/reports/route_antennas.rpt
 global_connect
 
-# final views
-# the database and the DEF are written before extraction, which drops the router's patches
-write_db build/backend/final.odb
-write_def build/backend/hilsa_zb.def
-write_verilog build/backend/hilsa_zb.v
-write_verilog -include_pwr_gnd build/backend/hilsa_zb_power.v
-
+# routed database and its parasitics, for the repair stage
+write_db build/backend/routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/backend/hilsa_zb.spef
+write_spef build/backend/routed.spef
 report_design_area
