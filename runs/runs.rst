@@ -59,3 +59,43 @@ without the macros.
      - 0 router violations, 11 antenna nets; DRC not finished
      - 2,549,329 with macros, 54% of the core
      - backend_route.rst, signoff_first_routed.rst
+   * - H-tree clock, first route
+     - 33b4859
+     - routed, before the repair stage
+     - 0.133 (back end)
+     - 0.000
+     - -0.123 at fast
+     - 0
+     - 0 router violations, 15 antenna nets
+     - 2,502,344 with macros, 53% of the core
+     - backend_clock_tree.rst
+   * - H-tree, macro pins off during the tree
+     - 33b4859
+     - routed, before the repair stage
+     - -0.106 (back end)
+     - -0.106
+     - -0.163 at fast
+     - 0
+     - 0 router violations, 11 antenna nets
+     - not recorded
+     - backend_clock_tree.rst
+   * - H-tree, gate and buffer cleared together
+     - 33b4859
+     - routed, before the repair stage
+     - -0.061 (back end)
+     - -0.061
+     - -0.099 at fast
+     - 0
+     - 0 router violations, 11 antenna nets
+     - not recorded
+     - backend_clock_tree.rst
+   * - H-tree, gate buffers beside their gates
+     - 33b4859
+     - routed, before the repair stage
+     - 0.221 (back end)
+     - 0.000
+     - -0.176 at fast in bist, -0.056 in func
+     - 0
+     - 0 router violations, 20 antenna nets
+     - 2,498,713 with macros, 53% of the core
+     - backend_clock_tree.rst

@@ -4,33 +4,38 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. CI takes it through detailed placement. Outside CI the back end has routed it with no router violations and streamed a GDS, but setup and hold at the routed corners, the clock tree's insertion delay and skew, and 11 antenna nets still miss, and no full sign-off run has finished on that layout. The open items are listed under Status.
+The block is **not signed off**. The full `signoff run` on the repaired routed layout passes setup and hold in every mode at slow and fast, port skew, antennas, the grid, IR drop, equivalence, crossings, gate-level simulation and coverage, but 25 pins over the slew limit, 12 over the capacitance limit and 61 clock pins over 150 ps of slew at typical stay open, as do the clock skew at slow and the macro clock lead. The open items are listed under Status.
 
 ## Targets and results
 
+Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it (`make gds`, `make backend-checks`, `make power-budgets`), and from `signoff run signoff/hilsa_zb.toml -j 8 --record` on that layout (runs/signoff_routed.rst).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup | 8.70 ns at slow 1.08 V 125 C, 5% OCV | -0.622 ns (func and bist) | timing step of the unfinished sign-off run on the routed layout, runs/signoff_first_routed.rst |
-| hold | at slow and fast | -0.226 ns at slow in bist, -0.100 ns at fast | as above |
+| clk_core setup | 8.70 ns at slow 1.08 V 125 C, 5% OCV | +0.088 ns at slow (func, bist) | sign-off timing step |
+| hold | at slow and fast in every mode | +0.007 ns at fast (bist), +0.014 ns (func), +0.028 ns (shift) | as above |
 | hclk | 20.0 ns | met | as above |
-| line time, workload | at most 1,550 cycles | 1,448 cycles (MAX_LINE_CYCLES) | `+test=workload`, sign-off bench, commit 9a0af1d |
+| line time, workload | at most 1,550 cycles | 1,448 cycles (MAX_LINE_CYCLES) | `+test=workload`, sign-off bench |
 | readout time | at most 480 cycles | 480 cycles | as above |
 | back-to-front scene | reported, outside the envelope | 1,632 cycles, counted as overruns | `+test=backtofront`, as above |
 | logic cells | about 30,000 | 30,111 at SPAN_QUEUE_DEPTH 4 (31,556 at 8) | ORFS synthesis, doc/plan.rst section Cells |
-| bench, coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 757 of 757 lines, 283 of 283 branches | `make ci`, commit 9a0af1d |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 13 of 20 (65%) | as above, runs/mutants.rst, pending |
-| outline | about 2:1 at 53% | core 3122.40 x 1561.14 um, 54% routed with macros | runs/backend_route.rst |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 11 antenna nets | runs/backend_route.rst |
-| insertion delay | at most 3.0 ns | 5.616 ns slow, 3.601 typical, 2.452 fast | `make backend-checks`, runs/backend_route.rst |
-| skew | at most 0.6 ns | 1.494 ns slow, 0.913 typical, 0.598 fast | as above |
-| macro clock lead | 0.3 ns within 0.05 at slow, at least 0.15 at fast | 22 of 44 pins outside at slow, 32 at fast | as above |
-| clock gating | at least 95% of flops behind gates | 99.72% (8,168 of 8,191) | as above |
-| hold buffer area | under 10% of cell area | 5.50% | as above |
+| bench, coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 757 of 757 lines, 283 of 283 branches | sign-off bench and coverage steps |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `make function-check` at c039854, runs/mutants.rst |
+| outline | about 2:1 at 53% | core 3076.80 x 1538.46 um, die 3157.44 x 1621.62 um (5.12 mm2), 53% routed with macros | runs/rtl_freeze.rst |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets after the repair stage | runs/backend_clock_tree.rst |
+| insertion delay | at most 3.0 ns | 2.736 ns slow, 1.844 typical, 1.321 fast | `make backend-checks`, runs/backend_clock_tree.rst |
+| skew | at most 0.6 ns | 0.703 ns slow, 0.503 typical, 0.385 fast | as above |
+| macro clock lead | 0.3 ns within 0.05 at slow, at least 0.15 at fast | 28 of 44 pins above the window at slow (up to 0.506 ns), 8 below 0.15 ns at fast | as above |
+| port skew | 0.5 ns with macros | met at every corner | sign-off clocks step |
+| clock-pin slew | 150 ps at typical | 200.69 ps, 61 of 8,191 pins over | as above |
+| clock gating | at least 95% of flops behind gates | 99.72% (8,168 of 8,191) | `make backend-checks` |
+| hold buffer area | under 10% of cell area | 2.74% (1,553 cells, 25,360 um2) | as above |
 | TopMetal2 spacing | 5 um beside a line over 5 um wide | 0 pairs closer | as above |
-| idle power | standard cells at most 15% of full load | 6.83% (3.810 of 55.810 mW) | `make power-budgets` on the routed database with its SPEF, typical corner, runs/checks.rst |
-| partial-load power | at most 55% of full load with macros | 31.83% (21.951 of 68.958 mW) | as above |
-| IR drop | 1.6% of the supply per rail at the workload's power | 0.34% VDD, 0.32% VSS | IR step of the same run, not a verdict |
-| scan shift | every chain shifts, no macro enabled | 9 chains pass on the clock-tree database | `make scan-sim`, runs/checks.rst |
+| idle power | standard cells at most 15% of full load | 4.68% (2.159 of 46.144 mW) | `make power-budgets`, routed database with its SPEF, typical corner |
+| partial-load power | at most 55% of full load with macros | 31.03% (18.399 of 59.293 mW) | as above |
+| IR drop | 1.6% of the supply per rail at the workload's power | 0.26% VDD, 0.22% VSS | sign-off IR step |
+| scan shift | every chain shifts, no macro enabled | 9 chains pass on the final netlist | `make scan-sim` |
+| four-state | no control output unknown after reset | passes on RTL and on the final netlist | `make four-state` |
 
 ## Use
 
@@ -38,7 +43,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,mutants`, then synthesis, floorplan, power grid and placement of the full design with their checks, `signoff run --early` on the placed database and the floorplan check. It took 15 to 25 minutes on 8 threads in clean clones on this machine.
+It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants` (coverage since RTL freeze), then synthesis, floorplan, power grid and placement of the full design with their checks, `signoff run --early` on the placed database and the floorplan check. It took 15 to 25 minutes on 8 threads in clean clones on this machine.
 
 | target | what it builds |
 |---|---|
@@ -46,7 +51,8 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,mutants`, th
 | `make ci-flow` | the placement flow with its CI checks |
 | `make bench` | the testbench on the RTL through sign-off |
 | `make model` | the two Murphi protocol models (outside CI, needs Debian's rumur) |
-| `make scan`, `make cts`, `make route`, `make gds` | the back end under build/backend/ |
+| `make scan`, `make cts`, `make route`, `make eco`, `make gds` | the back end under build/backend/: scan chains, clock tree, routing, the post-route repair stage and the GDS |
+| `make views` | the hand-off views under build/backend/views/: GDS, abstract LEF, netlist, Liberty and SPEF for slow, typical and fast, and the SDC of each mode |
 | `make four-state`, `make scan-sim`, `make power-budgets`, `make backend-checks` | the project's own checks |
 | `make signoff` | the GDS, the full sign-off run and every own check |
 
@@ -73,10 +79,9 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-The design is flat, so flat timing across a hierarchy does not apply. Open items stand in signoff/pending with their figures, and the project's own rows there carry keys without a colon.
+The RTL is frozen at commit 33b4859 (runs/rtl_freeze.rst). The design is flat, so flat timing across a hierarchy does not apply. Open items stand in signoff/pending with their figures, and the project's own rows there carry keys without a colon.
 
-- The clock tree was balanced on placement parasitics. After routing its insertion delay and skew at slow are about twice the caps, and setup and hold miss by up to 0.62 ns and 0.23 ns in the sign-off timing step.
-- 11 nets are still over the kit's antenna ratios after one round of diodes.
-- The first `signoff run` on the routed layout had not finished when work stopped, so DRC, LVS, gate-level simulation, equivalence and the crossing check on the final netlist have not been judged (runs/signoff_first_routed.rst).
-- The hand-off views (`make views`) have not been built.
-- RTL freeze has not been declared.
+- Electrical limits: 25 pins over the slew limit and 12 over 300 fF at slow, on long routed nets that the repair stage buffered on Steiner estimates.
+- Clock-pin slew at typical: 61 of 8,191 clock pins over 150 ps, up to 200.69 ps, on leaf nets of the gated trees.
+- Clock skew at slow is 0.703 ns against 0.6 ns, and the macro clock leads were set on placement parasitics, so 28 pins lead by more than 0.35 ns at slow and 8 by less than 0.15 ns at fast.
+- The slow and fast SPEF views scale the kit's single nominal extraction (its rules file has no corners), so they are estimates.
