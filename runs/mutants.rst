@@ -50,3 +50,5 @@ The survivors of the last run and the reason that no test at the ports sees them
 The power-only survivors are covered by the idle clock assertion in the RTL, which the mutant runs leave out because they run without assertions.
 
 A weakness seen while replaying the mutants by hand: with all-ones or random start states and the RTL assertions compiled in, the BIST enable assertion in ``hilsa_line_buffer.sv`` (line 611) fires at 4 ns, while the core reset is still being synchronized, because its guard is the synchronized reset, whose flop starts at 1. The sign-off runs on RTL start from zeros and the netlist runs carry no assertions, so none of them sees it. The assertion needs a guard that waits for the first reset. It is not changed in this run, since the RTL is frozen and the netlist does not depend on it.
+
+Mutant 10 (``u_setup.stage_end_low_q[0]`` stuck at 0) is replaced as proved equivalent only when its proof ends within the tool's minute. On a loaded machine it does not, and the all-module score falls to 25 of 30, one under the bar: this happened in the sign-off run on the routed layout and in a clean-clone CI trial that ran beside it. On an idle machine the proof ends and the score is 26 of 30. No test at the ports catches the remaining all-module survivors (6, 23, 25, 26), for the reasons in the table above.
