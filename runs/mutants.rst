@@ -31,7 +31,7 @@ The survivors of the last run and the reason that no test at the ports sees them
    * - mutant
      - change
      - why no test at the ports sees it
-   * - 7
+   * - 6
      - order-ring head bit 3 of the coarse test stuck at 0
      - the ring never holds more than eight blocks with eight data slots, so only the occupancy count and a few stall cycles change (1,452 instead of 1,448 render cycles)
    * - 23, 95, 106
