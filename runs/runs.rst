@@ -99,3 +99,13 @@ without the macros.
      - 0 router violations, 20 antenna nets
      - 2,498,713 with macros, 53% of the core
      - backend_clock_tree.rst
+   * - repair stage and sign-off run
+     - 33b4859
+     - repaired, streamed, full sign-off run
+     - +0.088 (sign-off timing step)
+     - 0.000
+     - +0.007 at fast in bist
+     - 0
+     - 0 router violations, 0 antenna nets; DRC in runs/signoff_routed.rst
+     - 2,498,713 with macros, 53% of the core (before the repair stage)
+     - signoff_routed.rst
