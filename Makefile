@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 CONFIG := signoff/hilsa_zb.toml
 SIGNOFF_CORES ?= 8
+# the mutant step proves some mutants equivalent within a minute each, and with eight
+# parallel runs one such proof missed its minute in CI trials, so CI runs six
+FUNCTION_CORES ?= 6
 
 .PHONY: all ci function-check mutants-check bench signoff clean
 
@@ -16,7 +19,7 @@ all: gds bench
 ci: function-check ci-flow
 
 function-check:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
 
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
