@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. The full `signoff run` on the repaired routed layout passes setup and hold in every mode at slow and fast, port skew, antennas, the grid, IR drop, equivalence, crossings, gate-level simulation and coverage, but 25 pins over the slew limit, 12 over the capacitance limit and 61 clock pins over 150 ps of slew at typical stay open, as do the clock skew at slow and the macro clock lead. The open items are listed under Status.
+The block is **not signed off**. The full `signoff run` on the repaired routed layout passes DRC, LVS, setup and hold in every mode at slow and fast, port skew, antennas, the grid, IR drop, equivalence, crossings, gate-level simulation and coverage. Still open are 25 pins over the slew limit, 12 over the capacitance limit, 61 clock pins over 150 ps of slew at typical, the clock skew at slow and the macro clock lead. The open items are listed under Status.
 
 ## Targets and results
 
