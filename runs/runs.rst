@@ -106,6 +106,6 @@ without the macros.
      - 0.000
      - +0.007 at fast in bist
      - 0
-     - 0 router violations, 0 antenna nets; DRC in runs/signoff_routed.rst
+     - 0 router violations, 0 antenna nets, 0 DRC errors
      - 2,498,713 with macros, 53% of the core (before the repair stage)
      - signoff_routed.rst
