@@ -218,6 +218,22 @@ A span is transferred at a rising edge of ``clk_core`` at which ``span_valid`` a
 * the core's run state is 0 and the last accepted span was an ``eol`` span (or none was accepted since reset or BIST),
 * the span queue is full.
 
+The span queue holds 4 spans. Behind it, setup and the block generator take one span a cycle and cut it into blocks of 8 pixels (block b holds pixels 8b to 8b+7), from the first block that the span draws to the last. An ``eol`` span adds one more block after its blocks, the line's token, which comes alone when the span draws nothing. The next span is taken in the cycle in which the coarse test takes the last block of the span before it, token included, and a span that gives no block stays one cycle. One block a cycle is offered to the coarse test, which holds every block it has taken in one of 8 data slots. A block enters only at an edge at which a slot is free. While it waits, the spans behind it wait too, the queue fills and ``span_ready`` falls. The coarse test also keeps its blocks in order in a ring of 16 positions, which is larger than the 8 slots need, so only the slots hold a block back.
+
+The table counts from the edge e at which a block enters and the edge t at which the fine walk takes it. The walk takes a block that was not dropped at the first edge t at which its decision has been made (t >= e + 6), every older block has been taken or was dropped at an earlier edge, and the walk took no block other than a token at edge t - 1. A walked block therefore keeps the walk busy for two cycles and a token for one.
+
+=============================================  =======
+Event                                          Edge
+=============================================  =======
+drop decision                                  e + 5
+first take by the fine walk                    e + 6
+first entry into the slot of a dropped block   e + 6
+first entry into the slot of a walked block    t + 4
+first entry into the slot of a token           t + 3
+=============================================  =======
+
+The first block of a line enters 3 edges after its render cycles start to count, and the line ends 9 edges after the walk takes its token, so ``LAST_LINE_CYCLES`` is 12 more than the number of edges from the entry of the first block to the take of the token. A line of n dropped blocks therefore takes n + 18 cycles and a line of n walked blocks 2n + 18. A line takes longer than both when walked blocks hold the slots. For example, one-block spans in rounds of 5 walked and 5 dropped blocks take 12 cycles a round, because the fourth and fifth dropped blocks of a round wait for the slots of its first walked block (free at edge 10 of the round) and its first dropped block (edge 11).
+
 Pixel port
 ~~~~~~~~~~
 

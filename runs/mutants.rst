@@ -7,6 +7,12 @@ The bench then gained exact ``BLOCKS_DROPPED`` and ``BLOCKS_WALKED`` checks on s
 
 Two more checks were then added to the BIST run. A BIST of set 1 is started with ``test_mode`` high and ``test_mode`` drops 2 us later, so the first M0 writes of every set 1 macro are held back and every set 1 macro must report a failure (``BIST_FAIL`` reads 0x3F80). This catches mutant 93, whose reads turned into writes pass the color2 macro. Then the clear after a BIST of set 1 is held back by ``test_mode``, so the line that renders in set 1 differs from the model, and two such BISTs, entered after an even and an odd number of lines, must put set 1 at the same place in the following pair of lines, because line control resets the roles at the end of a BIST. This catches mutant 107.
 
+Three more checks followed, in the bench only, on the frozen RTL.
+
+* The backtofront run checks the exact ``LAST_LINE_CYCLES`` of four directed lines against the slot rule in Hilsa-ZB interface, Span port. One of them sends 20 rounds of 5 walked and 5 dropped one-block spans, so that walked blocks hold the data slots and every round waits 2 cycles for a slot (258 cycles). This catches mutant 6, which makes the line take 263 cycles.
+* In the BIST run, ``test_mode`` now rises during the last March element of the two BISTs with a held clear. That element only reads, so every set 1 macro fails (``BIST_FAIL`` reads 0x3F80) and the whole clear is held back. Every coarse entry of set 1 keeps March data below 0xFFFFFE, so of the two flat lines at 0xFFFFFE that follow, the one in set 1 must drop all 240 blocks and the one in set 0 must walk all 240. This catches mutant 25, which writes far into one coarse entry of set 1 while set 1 waits as the display set, so that the counts become 239 and 241.
+* The reset_core run ends with two resets in test mode, where ``rst_core_n`` reaches the flops straight from the pin. Each is a pulse between two ``clk_core`` edges in the middle of a line of walked blocks at depth 0x100000, one on each phase of the walk's coarse rewrites, and a full line at 0x200000 follows. This catches mutant 26, whose coarse write enable outlives the reset and writes 0x100000 into a coarse entry of set 0 after the clear, so that the next line loses the pixels of that block.
+
 .. list-table:: Results
    :header-rows: 1
 
@@ -22,6 +28,12 @@ Two more checks were then added to the BIST run. A BIST of set 1 is started with
      - 26
      - 15
      - 757 of 757, 283 of 283
+   * - with the slot, held-clear and test-mode reset checks, frozen RTL (``signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants -j 6``)
+     - 29
+     - 15
+     - 757 of 757, 283 of 283
+
+In that run the 12 bench runs took 7.8 s of RTL simulation together, and mutant 10 was proved equivalent, so mutant 31 was drawn in its place and caught. Counted as a survivor instead, mutant 10 leaves 28 of 30.
 
 The survivors of the last run and the reason that no test at the ports sees them:
 
@@ -31,24 +43,21 @@ The survivors of the last run and the reason that no test at the ports sees them
    * - mutant
      - change
      - why no test at the ports sees it
-   * - 6
-     - order-ring head bit 3 of the coarse test stuck at 0
-     - the ring never holds more than eight blocks with eight data slots, so only the occupancy count and a few stall cycles change (1,452 instead of 1,448 render cycles)
+   * - 10
+     - bit 0 of the low end-depth product in setup stuck at 0
+     - it is equivalent but its proof can miss the tool's minute. The other two terms of the end depth have their low bits at 0, so bit 0 of the product reaches only bit 0 of the sum and carries nowhere, and the nearest depth keeps bits 31 to 8 only
    * - 23, 95, 106
      - a clock gate enable held open
-     - power only
-   * - 25
-     - extra far writes into the display set's coarse entries
-     - those entries are not read before the clear writes far to them
-   * - 26, 98, 103
-     - a lost reset
-     - the next value comes only from reset flops, and gates are open in reset
+     - power only. The extra edges load the port or readout flops with the idle values they already hold, and the capture flops reload unchanged macro outputs
    * - 96
      - a stray clear-done pulse outside a clear
      - it can occur only on word 479 of a send, after the clear has ended, and line control ignores it
+   * - 98, 103
+     - a lost reset in the block generator or the fine walk
+     - the flop's next value comes only from reset flops, and the gates are open in reset. The resets in test mode have no edge in reset, but the eol token stands in the block generator for a few cycles at most, which they do not meet, and a phantom second word of the walk after the reset falls into the clear, when the line buffers take no writes from the walk
 
 The power-only survivors are covered by the idle clock assertion in the RTL, which the mutant runs leave out because they run without assertions.
 
 A weakness seen while replaying the mutants by hand: with all-ones or random start states and the RTL assertions compiled in, the BIST enable assertion in ``hilsa_line_buffer.sv`` (line 611) fires at 4 ns, while the core reset is still being synchronized, because its guard is the synchronized reset, whose flop starts at 1. The sign-off runs on RTL start from zeros and the netlist runs carry no assertions, so none of them sees it. The assertion needs a guard that waits for the first reset. It is not changed in this run, since the RTL is frozen and the netlist does not depend on it.
 
-Mutant 10 (``u_setup.stage_end_low_q[0]`` stuck at 0) is replaced as proved equivalent only when its proof ends within the tool's minute. On a loaded machine it does not, and the all-module score falls to 25 of 30, one under the bar: this happened in the sign-off run on the routed layout and in a clean-clone CI trial that ran beside it. On an idle machine the proof ends and the score is 26 of 30. No test at the ports catches the remaining all-module survivors (6, 23, 25, 26), for the reasons in the table above.
+Mutant 10 (``u_setup.stage_end_low_q[0]`` stuck at 0) is replaced as proved equivalent only when its proof ends within the tool's minute. On a loaded machine it does not. Before the three checks above this put the all-module score at 25 of 30, one under the bar, as in the sign-off run on the routed layout, in a clean-clone CI trial that ran beside it, and in a run of the same command on the old bench beside place-and-route jobs (``--out build/signoff/mut_base``). With the three checks the bar holds whether the proof ends or not.
