@@ -15,12 +15,13 @@ STREAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
 MODE_SDC = constraints/hilsa_zb_mission.sdc constraints/hilsa_zb_crossings.sdc \
   constraints/hilsa_zb_func.sdc constraints/hilsa_zb_shift.sdc constraints/hilsa_zb_bist.sdc
 
-.PHONY: scan cts route eco gds views backend-checks
+.PHONY: scan cts route eco close gds views backend-checks
 
 scan: $(BACKEND_DIR)/scan.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/routed.odb
-eco: $(BACKEND_DIR)/final.odb
+eco: $(BACKEND_DIR)/repaired.odb
+close: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/hilsa_zb.gds
 
 # a stage runs again only when the content of its inputs changes
@@ -66,10 +67,25 @@ $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_timing,$@,route,SPEF_SLOW=$(BACKEND_DIR)/routed.spef SPEF_FAST=$(BACKEND_DIR)/routed.spef)
 
 # repair on the routed database: electrical limits, hold in every mode, antennas
-$(eval $(call backend_checksums,eco,$(BACKEND_DIR)/routed.odb flow/eco.tcl flow/kit.tcl $(MODE_SDC)))
-$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/eco.sha
-	$(call backend_stage,flow/eco.tcl,eco,DB_IN=$(BACKEND_DIR)/routed.odb SPEF_IN=$(BACKEND_DIR)/routed.spef DB_OUT=$@ ECO_DIR=$(BACKEND_DIR))
-	$(call backend_timing,$@,final,SPEF_SLOW=$(BACKEND_DIR)/hilsa_zb.spef SPEF_FAST=$(BACKEND_DIR)/hilsa_zb.spef)
+$(eval $(call backend_checksums,eco,$(BACKEND_DIR)/routed.odb flow/eco.tcl flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+$(BACKEND_DIR)/repaired.odb: $(BACKEND_DIR)/eco.sha
+	$(call backend_stage,flow/eco.tcl,eco,DB_IN=$(BACKEND_DIR)/routed.odb SPEF_IN=$(BACKEND_DIR)/routed.spef DB_OUT=$@ ECO_DIR=$(BACKEND_DIR)/repair)
+
+# closure on corner parasitics: long nets, clock leaves, group balance, macro clock lead, hold
+$(eval $(call backend_checksums,close,$(BACKEND_DIR)/repaired.odb flow/close.tcl flow/extract.tcl flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+# four rounds, since the routes of one round can break a limit again; each round reads the
+# parasitics of its input, and the first extracts them in a session of its own
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/close.sha
+	$(call backend_stage,flow/extract.tcl,close_extract,DB=$(BACKEND_DIR)/repaired.odb SPEF_PREFIX=$(BACKEND_DIR)/before)
+	$(call backend_stage,flow/close.tcl,close_1,ROUND=1 DB_IN=$(BACKEND_DIR)/repaired.odb SPEF_PREFIX=$(BACKEND_DIR)/before \
+	  DB_OUT=$(BACKEND_DIR)/close_1/closed.odb CLOSE_DIR=$(BACKEND_DIR)/close_1)
+	$(call backend_stage,flow/close.tcl,close_2,ROUND=2 DB_IN=$(BACKEND_DIR)/close_1/closed.odb \
+	  SPEF_PREFIX=$(BACKEND_DIR)/close_1/after DB_OUT=$(BACKEND_DIR)/close_2/closed.odb CLOSE_DIR=$(BACKEND_DIR)/close_2)
+	$(call backend_stage,flow/close.tcl,close_3,ROUND=3 DB_IN=$(BACKEND_DIR)/close_2/closed.odb \
+	  SPEF_PREFIX=$(BACKEND_DIR)/close_2/after DB_OUT=$(BACKEND_DIR)/close_3/closed.odb CLOSE_DIR=$(BACKEND_DIR)/close_3)
+	$(call backend_stage,flow/close.tcl,close_4,ROUND=4 DB_IN=$(BACKEND_DIR)/close_3/closed.odb \
+	  SPEF_PREFIX=$(BACKEND_DIR)/close_3/after DB_OUT=$@ CLOSE_DIR=$(BACKEND_DIR))
+	$(call backend_timing,$@,final,SPEF_SLOW=$(BACKEND_DIR)/after_slow.spef SPEF_FAST=$(BACKEND_DIR)/after_fast.spef)
 
 # layout stream
 $(eval $(call backend_checksums,gds,$(BACKEND_DIR)/final.odb flow/gds.py))
@@ -111,12 +127,13 @@ views: $(BACKEND_DIR)/hilsa_zb.gds
 
 # own checks of the clock tree, gating, hold buffers and TopMetal2 spacing
 # every check runs, and the target fails at the end if any of them missed
-FINAL_VIEWS = DB=$(BACKEND_DIR)/final.odb SPEF=$(BACKEND_DIR)/hilsa_zb.spef
+# the clock tree is judged at each corner on that corner's parasitics from the closure stage
 backend-checks: $(BACKEND_DIR)/hilsa_zb.gds
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
 	@status=0; \
 	for corner in slow typ fast; do \
-	  $(FINAL_VIEWS) CORNER=$$corner $(BACKEND_OPENROAD) scripts/check_clock_tree.tcl \
+	  DB=$(BACKEND_DIR)/final.odb SPEF=$(BACKEND_DIR)/after_$$corner.spef CORNER=$$corner \
+	    $(BACKEND_OPENROAD) scripts/check_clock_tree.tcl \
 	    > $(BACKEND_LOGS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
 	done; \
 	DB=$(BACKEND_DIR)/final.odb $(BACKEND_OPENROAD) scripts/check_gating.tcl > $(BACKEND_LOGS)/check_gating.log 2>&1 || status=1; \
