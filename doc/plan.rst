@@ -146,9 +146,11 @@ The ``clk_core`` pin is on the west edge at the middle of the central channel. T
 
 Every gate drives only a strong buffer beside it and, for a macro port group, the buffer of the macro clock pins. The tree below each gate buffer is built by the tree builder with clusters of at most 8 sinks, because the kit's fanout limit of 8 binds clock nets too. The groups of flops are then brought to the latest group by buffers ahead of their gates.
 
+The tree is finished on the routed database, on parasitics extracted at each corner. A leaf whose flops see more than 0.17 ns of slew at slow gets a buffer at the centre of each group of its flops within 250 um. The gate of the latest sink loses its pad buffers, one at a time, while that narrows the spread over every ``clk_core`` sink. Each macro clock buffer is then sized, with up to two plain buffers ahead of it, for the lead.
+
 Clock gates are ``sg13g2_slgcp_1`` cells wrapped in ``hilsa_clock_gate``, with ``scan_en`` on their test enable. Every unit has a gate near the root of its subtree, so an idle unit stops its whole subtree. The gates of single storage entries (each span-queue entry, readout skid entry and coarse-test data slot) also take ``clk_core`` directly. Their enables already imply the unit's enable, so no gate sits behind another gate and every gate is one level below the root. Every macro port group also has its own gate (for example set 0 depth port A, with the three macros' ``A_CLK`` and ``A_BIST_CLK``, the port flops and the capture flops). A macro's clock pins and the flops that drive its inputs and capture its outputs share that gate, so their clock paths part only below it and the on-chip variation between them stays small.
 
-The macro clock pins lead their port flops by a designed 0.3 ns, held within 0.05 ns at slow and kept at least 0.15 ns at fast. The lead is built by the tree as an offset and is checked at every corner. It gives the read path and the macro input hold their margins, as derived under :ref:`plan-budgets`.
+The macro clock pins lead their port flops by a designed 0.3 ns, held within 0.05 ns at slow. At typical and fast the lead follows from the tree and must stay positive, so that no macro is clocked after its flops. The lead is built by the tree as an offset and is checked at every corner. It gives the read path and the macro input hold their margins, as derived under :ref:`plan-budgets`.
 
 Every gate is held open while the reset of its domain is asserted. The registers behind it then see clock edges during reset, so each of them reaches its reset value whatever state it started in, which the gate-level simulation from random start states relies on. A held line (a span waiting in the queue for the swap, or a word waiting on ``pix_ready``) needs no clock, and the queue's and the readout's gates close while they wait.
 
@@ -315,7 +317,9 @@ The macros' input hold is up to 1.04 ns at slow and 0.41 ns at fast (``B_DIN`` i
 
    1.04 + 0.05 + 0.23 - 0.345 = 0.98 ns
 
-without the lead, which is two ``sg13g2_dlygate4sd3_1`` cells of about 0.6 ns each. The lead takes 0.3 ns off, leaving about 0.68 ns, which is one such cell and a small buffer. Fast needs less, because its hold less clock-to-output is 0.41 - 0.164 = 0.25 ns against 0.70 ns at slow. About 1,090 functional macro inputs need this, and the shared BIST nets need it once before their fan-out. At two cells of 16.33 um2 a pin, the functional inputs take 1,090 x 2 x 16.33 = 35,600 um2, and 35,000 to 40,000 um2 with the BIST nets. That is about 5% of 0.75 mm2, under the 10% cap of about 75,000 um2. Driving the 1,600 BIST data and mask pins one by one would add 1,600 x 2 x 16.33 = 52,300 um2 and break the cap, which is why each collar drives them from shared nets.
+without the lead, which is two ``sg13g2_dlygate4sd3_1`` cells of about 0.6 ns each. The lead takes 0.3 ns off, leaving about 0.68 ns, which is one such cell and a small buffer. Fast needs less, because its hold less clock-to-output is 0.41 - 0.164 = 0.25 ns against 0.70 ns at slow.
+
+The plan first held the lead to at least 0.15 ns at fast as well. On the routed tree the lead at fast is 0.35 to 0.55 of the lead at slow, because the flops' branch below the gate is mostly cell delay, which shrinks more from slow to fast than the single macro clock buffer and its wire. With 0.25 to 0.35 ns at slow, the lead at fast is therefore about 0.07 to 0.15 ns, and no buffer size meets both figures on most port groups. On the closed layout the lead is 0.24 to 0.44 ns at slow and 0.07 to 0.21 ns at fast. The lead at fast only sets how much delay the macro inputs need for hold, and the hold repair adds it. There the worst hold slack into the macros at fast is +0.03 ns, the read path keeps 0.48 ns of setup slack at slow, the macro inputs keep 4.6 ns, and hold cells take 3.08% of the cell area (closure stage timing of the macro paths and ``make backend-checks``, runs/backend_close.rst). The lead at typical and fast is therefore only required to be positive. About 1,090 functional macro inputs need this, and the shared BIST nets need it once before their fan-out. At two cells of 16.33 um2 a pin, the functional inputs take 1,090 x 2 x 16.33 = 35,600 um2, and 35,000 to 40,000 um2 with the BIST nets. That is about 5% of 0.75 mm2, under the 10% cap of about 75,000 um2. Driving the 1,600 BIST data and mask pins one by one would add 1,600 x 2 x 16.33 = 52,300 um2 and break the cap, which is why each collar drives them from shared nets.
 
 Span and pixel inputs
 ~~~~~~~~~~~~~~~~~~~~~

@@ -182,7 +182,9 @@ proc gate_flops {net} {
   return $flops
 }
 
-set lead_window [expr {$corner eq "slow" ? {0.25 0.35} : $corner eq "fast" ? {0.15 0.6} : {0.15 0.6}}]
+# the lead is held to its window at slow; at typical and fast it follows the tree and need
+# only keep the macro clock ahead of its flops (Hilsa-ZB plan, Macro input hold)
+set lead_window [expr {$corner eq "slow" ? {0.25 0.35} : {0.0 0.6}}]
 lassign $lead_window lead_low lead_high
 set leads {}
 dict for {iterm time} $macro_times {
