@@ -109,3 +109,13 @@ without the macros.
      - 0 router violations, 0 antenna nets, 0 DRC errors
      - 2,498,713 with macros, 53% of the core (before the repair stage)
      - signoff_routed.rst
+   * - closure stage, four rounds, and sign-off run
+     - 33b4859
+     - closed, streamed, full sign-off run
+     - +0.172 (sign-off timing step)
+     - 0.000
+     - +0.028 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, 0 DRC errors
+     - 934,879 standard cells (hold-area check)
+     - backend_close.rst, signoff_paths.rst
