@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. The full `signoff run` on the closed layout passes DRC (0 errors), LVS, setup and hold in every mode at slow and fast, port skew, antennas, the grid, IR drop, equivalence, crossings, the bench, coverage, mutants and gate-level simulation. Still open are one macro output 0.8 fF over its 64 fF limit, 11 scan input ports with no buffer before their first flop, 11 clock pins over 150 ps of slew at typical, and, in the project's own clock-tree check, the skew at slow and the macro clock lead on 8 of 44 pins. The open items are listed under Status.
+The block is **not signed off**. The full `signoff run` on the closed layout passes DRC (0 errors), LVS, setup and hold in every mode at slow and fast, port skew, antennas, the grid, IR drop, equivalence, crossings, the bench, coverage, mutants and gate-level simulation. Still open are one macro output 0.8 fF over its 64 fF limit, 11 input ports (`scan_in[3]` to `scan_in[7]` and 6 more) with no buffer before the first cell, 11 clock pins over 150 ps of slew at typical, and, in the project's own clock-tree check, the skew at slow and the macro clock lead on 8 of 44 pins. The open items are listed under Status.
 
 ## Targets and results
 
