@@ -90,13 +90,26 @@ $(BACKEND_DIR)/close_4/closed.odb: $(BACKEND_DIR)/close.sha
 # on branch nets and far leaves, then pads ahead of early gates in the second round; each
 # later round mends what the routes of the one before left over
 $(eval $(call backend_checksums,final_eco,$(BACKEND_DIR)/close_4/closed.odb flow/final_eco.tcl flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
-$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final_eco.sha
+$(BACKEND_DIR)/final_eco_3/final.odb: $(BACKEND_DIR)/final_eco.sha
 	$(call backend_stage,flow/final_eco.tcl,final_eco_1,ROUND=1 DB_IN=$(BACKEND_DIR)/close_4/closed.odb \
 	  SPEF_PREFIX=$(BACKEND_DIR)/close_4/after DB_OUT=$(BACKEND_DIR)/final_eco_1/final.odb ECO_DIR=$(BACKEND_DIR)/final_eco_1)
 	$(call backend_stage,flow/final_eco.tcl,final_eco_2,ROUND=2 DB_IN=$(BACKEND_DIR)/final_eco_1/final.odb \
 	  SPEF_PREFIX=$(BACKEND_DIR)/final_eco_1/after DB_OUT=$(BACKEND_DIR)/final_eco_2/final.odb ECO_DIR=$(BACKEND_DIR)/final_eco_2)
 	$(call backend_stage,flow/final_eco.tcl,final_eco_3,ROUND=3 DB_IN=$(BACKEND_DIR)/final_eco_2/final.odb \
-	  SPEF_PREFIX=$(BACKEND_DIR)/final_eco_2/after DB_OUT=$@ ECO_DIR=$(BACKEND_DIR))
+	  SPEF_PREFIX=$(BACKEND_DIR)/final_eco_2/after DB_OUT=$@ ECO_DIR=$(BACKEND_DIR)/final_eco_3)
+
+# clock balance on the final layout: far leaves moved near their flops, pads ahead of early
+# gates and leaves, macro lead sized, then hold; the later rounds correct on the extraction
+# of the one before
+$(eval $(call backend_checksums,clock_eco,$(BACKEND_DIR)/final_eco_3/final.odb flow/clock_eco.tcl flow/clock_procs.tcl \
+  flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/clock_eco.sha
+	$(call backend_stage,flow/clock_eco.tcl,clock_eco_1,ROUND=1 DB_IN=$(BACKEND_DIR)/final_eco_3/final.odb \
+	  SPEF_PREFIX=$(BACKEND_DIR)/final_eco_3/after DB_OUT=$(BACKEND_DIR)/clock_eco_1/final.odb ECO_DIR=$(BACKEND_DIR)/clock_eco_1)
+	$(call backend_stage,flow/clock_eco.tcl,clock_eco_2,ROUND=2 DB_IN=$(BACKEND_DIR)/clock_eco_1/final.odb \
+	  SPEF_PREFIX=$(BACKEND_DIR)/clock_eco_1/after DB_OUT=$(BACKEND_DIR)/clock_eco_2/final.odb ECO_DIR=$(BACKEND_DIR)/clock_eco_2)
+	$(call backend_stage,flow/clock_eco.tcl,clock_eco_3,ROUND=3 DB_IN=$(BACKEND_DIR)/clock_eco_2/final.odb \
+	  SPEF_PREFIX=$(BACKEND_DIR)/clock_eco_2/after DB_OUT=$@ ECO_DIR=$(BACKEND_DIR))
 	$(call backend_timing,$@,final,SPEF_SLOW=$(BACKEND_DIR)/after_slow.spef SPEF_FAST=$(BACKEND_DIR)/after_fast.spef)
 
 # layout stream

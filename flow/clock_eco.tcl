@@ -1,0 +1,524 @@
+# clock balance stage on the routed database
+# the plan gives the flops 0.3 ns of the 0.6 ns skew and holds the macro clock pins 0.25 to
+# 0.35 ns ahead of their gate's flops at slow. after the final ECO stage the flops' arrivals
+# at slow spread over 0.52 ns: leaves that the tree builder hung on buffers up to 1.2 mm
+# away arrive late, and whole gated groups arrive early. each round reads the last round's
+# extraction and
+#   - moves a late leaf buffer whose driver stands far from its flops onto a buffer of the
+#     same gate's tree beside them, and takes out the buffers that then drive nothing,
+#   - sizes up the buffer ahead of a leaf that is still late,
+#   - puts pads ahead of the clock pin of a gate whose earliest flop is early, and ahead of
+#     an early leaf buffer, while the latest flop behind them stays inside the window and
+#     the paths that they launch have the room,
+#   - sizes the buffers on a macro clock path whose lead lies outside its window,
+# then repairs hold in every mode, routes the changed nets and extracts each corner
+source flow/kit.tcl
+source flow/eco_procs.tcl
+source flow/clock_procs.tcl
+
+set ::stage clock_eco
+set round $::env(ROUND)
+set db_in $::env(DB_IN)
+set db_out $::env(DB_OUT)
+set eco_dir $::env(ECO_DIR)
+set ::report_dir $eco_dir/reports
+file mkdir $::report_dir [file dirname $db_out]
+
+# the window of the flops' arrivals at slow, inside the plan's 0.3 ns with 0.01 ns to spare,
+# and the macro lead window inside the plan's 0.25 to 0.35 ns
+set window_low 2.62
+set window_high 2.91
+set lead_low 0.26
+set lead_high 0.34
+set pad_cell sg13g2_buf_2
+
+read_db $db_in
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+record_layout
+set ::movable [dict create]
+step_done "load"
+
+set spef_slow $::env(SPEF_PREFIX)_slow.spef
+set spef_fast $::env(SPEF_PREFIX)_fast.spef
+
+foreach mode {func bist shift} {
+  load_mode $mode $spef_slow $spef_fast 0
+  set before($mode) [mode_summary before $mode]
+  puts "clock_eco: before $mode: $before($mode)"
+}
+step_done "timing before"
+
+# new and moved clock nets are estimated with Metal4's values, as in the closure stage, since
+# the router takes the long ones to Metal4 and Metal5
+proc load_clock_mode {mode spef_slow spef_fast {estimate_changed 1}} {
+  load_mode $mode $spef_slow $spef_fast $estimate_changed
+  set_wire_rc -clock -layer Metal4
+  if {$estimate_changed} {
+    estimate_nets [changed_nets]
+  }
+}
+
+start_reroute
+check_placement
+load_clock_mode func $spef_slow $spef_fast 0
+# the resizer sets up the estimator's layer values for each corner on its first edit, and a
+# single-net estimate before that crashes, while a full estimate leaves a state that the
+# hold repair refuses (EST-0104); so one buffer is put in and taken out again first
+set probe [lindex [loads_of [[$::block findBTerm clk_core] getNet]] 0]
+set probe [insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::find_net [[$probe getNet] getName]] \
+  -load_pins [list [sta_pin $probe]] -location [center [$probe getInst]] -buffer_name clock_eco_probe \
+  -net_name clock_eco_probe_net]
+remove_buffer [$::block findInst [get_full_name $probe]]
+sta::worst_slack_cmd max
+walk_tree
+
+proc flop_span {} {
+  set times {}
+  dict for {gate iterms} $::gate_flops {
+    lappend times {*}[times_of $iterms slow]
+  }
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc refresh {} {
+  estimate_nets [changed_nets]
+  sta::worst_slack_cmd max
+}
+
+lassign [flop_span] first last
+puts [format "clock_eco: flops at slow from %.3f to %.3f ns, spread %.3f ns, window %.2f to %.2f" \
+  $first $last [expr {$last - $first}] $window_low $window_high]
+step_done "tree"
+
+# late leaves far from their driver
+# the tree builder clustered some readout flops 1.9 mm apart; the closure stage split such
+# leaves, but their buffers still hang on a branch buffer up to 1.2 mm away. such a leaf
+# buffer more than 600 um from its driver, or more than 350 um with its latest flop after the
+# window, goes beside its flops when that flop is after the window or 0.15 ns after its gate's
+# median, onto the buffer of the same gate's tree near them whose arrival,
+# with a leaf stage of about 0.12 ns and 0.3 ns a millimetre of wire, comes closest to the
+# gate's median flop and at most 0.1 ns after it
+set rehomed 0
+set ::removed 0
+if {$round == 1} {
+  set leaves {}
+  dict for {name iterms} $::leaf_flops {
+    set inst [$::block findInst $name]
+    if {[is_leaf $inst]} {
+      lappend leaves $inst
+    }
+  }
+  foreach leaf $leaves {
+    set flops [dict get $::leaf_flops [$leaf getName]]
+    set latest [tcl::mathfunc::max {*}[times_of $flops slow]]
+    set input_net [[$leaf findITerm A] getNet]
+    set driver [driver_of $input_net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} continue
+    set centre [middle $flops]
+    set reach [distance [center [$driver getInst]] $centre]
+    if {$reach <= 350 || ($reach <= 600 && $latest <= $window_high)} continue
+    set gate [dict get $::tree_gate [$leaf getName]]
+    set target [median [times_of [dict get $::gate_flops $gate] slow]]
+    if {$latest <= $window_high && $latest <= $target + 0.15} continue
+    set best ""
+    dict for {name owner} $::tree_gate {
+      if {$owner ne $gate || $name eq [$leaf getName]} continue
+      set candidate [$::block findInst $name]
+      if {$candidate eq "NULL" || [is_leaf $candidate]} continue
+      set output [[output_of $candidate] getNet]
+      if {[fanout $output] >= 7 || $output eq $input_net} continue
+      set gap [distance [center $candidate] $centre]
+      if {$gap > 400} continue
+      set estimate [expr {[arrival [output_of $candidate] slow] + 0.12 + 0.0003 * $gap}]
+      if {$estimate > $target + 0.1} continue
+      if {$best eq "" || abs($target - $estimate) < [lindex $best 0]} {
+        set best [list [expr {abs($target - $estimate)}] $candidate $estimate $gap]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock_eco: %s latest %.3f ns, no buffer of its tree near its flops" [$leaf getName] $latest]
+      continue
+    }
+    lassign $best miss candidate estimate gap
+    set room [capture_room $flops]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[output_of $candidate] getNet]
+    move_inst $leaf $centre
+    foreach iterm [loads_of [[output_of $leaf] getNet]] {
+      if {[is_dummy [$iterm getInst]]} {
+        move_inst [$iterm getInst] $centre
+      }
+    }
+    puts [format "clock_eco: %s from %s to %s %.0f um away, latest flop %.3f ns, estimate %.3f ns, gate median %.3f ns, %.3f ns of capture room" \
+      [$leaf getName] [[$driver getInst] getName] [$candidate getName] $gap $latest $estimate $target $room]
+    incr rehomed
+    # buffers left driving nothing but diodes go, up the tree
+    set net $input_net
+    while {[fanout $net] == 0} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+      set inst [$driver getInst]
+      set upper [[$inst findITerm A] getNet]
+      foreach iterm [loads_of $net] {
+        set diode [$iterm getInst]
+        $iterm disconnect
+        odb::dbInst_destroy $diode
+      }
+      set name [$inst getName]
+      [$inst findITerm A] disconnect
+      [$inst findITerm X] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict unset ::tree_gate $name
+      puts "clock_eco: $name drives nothing now and goes"
+      incr ::removed
+      set net $upper
+    }
+  }
+  refresh
+}
+puts "clock_eco: $rehomed leaf buffers moved to a buffer near their flops, $::removed buffers taken out"
+step_done "far leaves"
+
+# late leaves
+# the buffer ahead of a leaf whose latest flop is after the window, and the leaf buffer
+# itself, are tried at the next sizes up; a size stays when it brings the leaf earlier
+set sized 0
+foreach name [dict keys $::leaf_flops] {
+  set leaf [$::block findInst $name]
+  if {$leaf eq "NULL"} continue
+  set flops [dict get $::leaf_flops $name]
+  set latest [tcl::mathfunc::max {*}[times_of $flops slow]]
+  if {$latest <= $window_high} continue
+  set driver [driver_of [[$leaf findITerm A] getNet]]
+  set candidates [list $leaf]
+  if {$driver ne "" && [is_repeater [$driver getInst]]} {
+    lappend candidates [$driver getInst]
+  }
+  foreach inst $candidates {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
+    set best [list $latest $master]
+    foreach cell {sg13g2_buf_8 sg13g2_buf_16} {
+      if {[string index $cell end] eq "8" && $size >= 8} continue
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+      set time [tcl::mathfunc::max {*}[times_of $flops slow]]
+      if {$time < [lindex $best 0] - 0.005} {
+        set best [list $time $cell]
+      }
+    }
+    lassign $best time cell
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+    if {$cell ne $master} {
+      puts [format "clock_eco: %s from %s to %s, leaf %s latest %.3f to %.3f ns" [$inst getName] $master $cell $name $latest $time]
+      set latest $time
+      incr sized
+    }
+  }
+}
+sta::worst_slack_cmd max
+puts "clock_eco: $sized buffers sized up ahead of late leaves"
+
+# a flop of a leaf that is still late goes to the nearest leaf of its gate within 150 um that
+# has room and ends 0.03 ns inside the window, and a leaf buffer left with no flop goes with
+# its dummy loads, as does a buffer ahead of it that then drives nothing
+proc take_out_unloaded {net} {
+  while {[fanout $net] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set upper [[$inst findITerm A] getNet]
+    foreach iterm [loads_of $net] {
+      set load [$iterm getInst]
+      $iterm disconnect
+      odb::dbInst_destroy $load
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset ::tree_gate $name
+    dict unset ::leaf_flops $name
+    puts "clock_eco: $name drives nothing now and goes"
+    incr ::removed
+    set net $upper
+  }
+}
+set moved_flops 0
+set leaf_latest [dict create]
+dict for {name flops} $::leaf_flops {
+  dict set leaf_latest $name [tcl::mathfunc::max {*}[times_of $flops slow]]
+}
+dict for {name flops} $::leaf_flops {
+  if {[dict get $leaf_latest $name] <= $window_high} continue
+  set leaf [$::block findInst $name]
+  if {$leaf eq "NULL" || ![is_leaf $leaf]} continue
+  set gate [dict get $::tree_gate $name]
+  set kept {}
+  foreach flop $flops {
+    set best ""
+    dict for {other other_flops} $::leaf_flops {
+      if {$other eq $name || [dict get $::tree_gate $other] ne $gate} continue
+      if {[dict get $leaf_latest $other] > $window_high - 0.03} continue
+      set other_inst [$::block findInst $other]
+      if {$other_inst eq "NULL" || ![is_leaf $other_inst]} continue
+      set other_net [[output_of $other_inst] getNet]
+      if {[fanout $other_net] >= 8} continue
+      set gap [distance [center [$flop getInst]] [center $other_inst]]
+      if {$gap <= 150 && ($best eq "" || $gap < [lindex $best 0])} {
+        set best [list $gap $other_net $other]
+      }
+    }
+    if {$best eq ""} {
+      lappend kept $flop
+      continue
+    }
+    lassign $best gap other_net other
+    $flop disconnect
+    $flop connect $other_net
+    dict lappend ::leaf_flops $other $flop
+    puts [format "clock_eco: %s from %s to %s, %.0f um" [[$flop getInst] getName] $name $other $gap]
+    incr moved_flops
+  }
+  dict set ::leaf_flops $name $kept
+  if {![llength $kept]} {
+    set net [[output_of $leaf] getNet]
+    foreach iterm [loads_of $net] {
+      if {[is_dummy [$iterm getInst]]} {
+        set dummy [$iterm getInst]
+        $iterm disconnect
+        odb::dbInst_destroy $dummy
+      }
+    }
+    take_out_unloaded $net
+  }
+}
+set leaf_flops_now [dict create]
+dict for {name flops} $::leaf_flops {
+  if {[llength $flops] && [$::block findInst $name] ne "NULL"} {
+    dict set leaf_flops_now $name $flops
+  }
+}
+set ::leaf_flops $leaf_flops_now
+refresh
+puts "clock_eco: $moved_flops flops of late leaves moved to a neighbouring leaf"
+step_done "late leaves"
+
+# pads ahead of early gates and leaves
+# a pad is an sg13g2_buf_2 beside the clock pin that it delays, about 0.12 ns at slow. a gate
+# whose earliest flop is before the window takes one pad at a time while its earliest flop
+# stays before the window, its latest stays inside it and the paths that its flops launch
+# keep 0.08 ns of room; a pad that takes the latest flop past the window comes out again.
+# a leaf of a gate or of the ungated tree is then padded on the same terms. the pads are
+# made in the database directly, since the resizer's buffer insertion refuses the mix of
+# extracted and estimated parasitics here
+set ::pad_count 0
+set pad_master [[ord::get_db] findMaster $pad_cell]
+proc add_pad {pin_iterm inst prefix} {
+  set name ${prefix}_$::pad_count
+  incr ::pad_count
+  set pad [odb::dbInst_create $::block $::pad_master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  set input_net [$pin_iterm getNet]
+  $pin_iterm disconnect
+  [$pad findITerm A] connect $input_net
+  [$pad findITerm X] connect $net
+  $pin_iterm connect $net
+  lassign [center $inst] x y
+  $pad setLocation [dbu $x] [dbu $y]
+  $pad setPlacementStatus PLACED
+  dict set ::movable $name 1
+  return $pad
+}
+
+# a pad of this stage just ahead of a pin
+proc own_pad {iterm} {
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "" || ![string match clock_*pad_* [[$driver getInst] getName]] || [fanout [$iterm getNet]] != 1} {
+    return ""
+  }
+  $driver getInst
+}
+
+proc span_of {flops} {
+  set times [times_of $flops slow]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# pads ahead of one clock pin; returns the number added, or minus the number taken out
+proc pad_pin {label pin_iterm inst flops prefix} {
+  lassign [span_of $flops] earliest latest
+  set first [list $earliest $latest]
+  set added 0
+  if {$latest > $::window_high} {
+    set pad [own_pad $pin_iterm]
+    if {$pad eq ""} {
+      return 0
+    }
+    remove_buffer $pad
+    refresh
+    lassign [span_of $flops] earliest latest
+    puts [format "clock_eco: %s flops %.3f to %.3f ns, one pad out, now %.3f to %.3f ns" $label {*}$first $earliest $latest]
+    return -1
+  }
+  set room [launch_room $flops]
+  while {$earliest < $::window_low && $latest + 0.11 <= $::window_high && $room >= 0.12 * ($added + 1) + 0.08} {
+    add_pad $pin_iterm $inst $prefix
+    refresh
+    incr added
+    lassign [span_of $flops] new_earliest new_latest
+    if {$new_latest > $::window_high} {
+      remove_buffer [own_pad $pin_iterm]
+      refresh
+      incr added -1
+      break
+    }
+    lassign [list $new_earliest $new_latest] earliest latest
+  }
+  if {$added || [lindex $first 0] < $::window_low} {
+    puts [format "clock_eco: %s flops %.3f to %.3f ns, %d pads, now %.3f to %.3f ns, %.3f ns of launch room before" \
+      $label {*}$first $added $earliest $latest $room]
+  }
+  return $added
+}
+
+set pads 0
+set pads_out 0
+dict for {gate flops} $::gate_flops {
+  if {$gate eq ""} continue
+  set inst [$::block findInst $gate]
+  set count [pad_pin $gate [$inst findITerm CLK] $inst $flops clock_pad]
+  if {$count > 0} {incr pads $count} else {incr pads_out [expr {-$count}]}
+}
+puts "clock_eco: $pads pads ahead of early gates"
+step_done "gate pads"
+
+set leaf_pads 0
+dict for {name flops} $::leaf_flops {
+  set leaf [$::block findInst $name]
+  if {$leaf eq "NULL"} continue
+  set count [pad_pin "leaf $name" [$leaf findITerm A] $leaf $flops clock_leaf_pad]
+  if {$count > 0} {incr leaf_pads $count} else {incr pads_out [expr {-$count}]}
+}
+puts "clock_eco: $leaf_pads pads ahead of early leaves, $pads_out pads of earlier rounds out"
+step_done "leaf pads"
+
+# macro clock lead
+# each buffer on a macro clock path below its gate, which serves the macro pins alone, is
+# tried at each size; the size that leaves the pins' leads over the gate's flops least far
+# outside the window at slow stays, then the one with the lead at fast over 0.12 ns, the
+# macro clock pins' slew under 85% of their limit and the mean lead nearest 0.30 ns
+proc lead_of {gate pins corner} {
+  set flop_mean [mean [times_of [dict get $::gate_flops $gate] $corner]]
+  set leads [lmap pin $pins {expr {$flop_mean - [arrival $pin $corner]}}]
+  list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
+}
+proc lead_score {gate pins} {
+  lassign [lead_of $gate $pins slow] low high
+  lassign [lead_of $gate $pins fast] fast_low fast_high
+  set outside [expr {max(0.0, $high - $::lead_high) + max(0.0, $::lead_low - $low)}]
+  set penalty [expr {max(0.0, 0.12 - $fast_low) + 10.0 * max(0.0, [worst_slew $pins] - 0.85 * 0.5952)}]
+  list $outside [expr {$penalty + 0.1 * abs(($low + $high) / 2.0 - 0.30)}]
+}
+# a size is better when it leaves the leads less far outside the window at slow, or as far
+# and with less penalty
+proc better {score best} {
+  lassign $score outside penalty
+  lassign $best best_outside best_penalty
+  expr {$outside < $best_outside - 0.002 || ($outside <= $best_outside + 0.002 && $penalty < $best_penalty - 0.002)}
+}
+set tuned 0
+dict for {gate pins} $::gate_macros {
+  if {$gate eq ""} continue
+  lassign [lead_of $gate $pins slow] low high
+  if {$low >= $lead_low && $high <= $lead_high} continue
+  # the buffers between the gate and the macro pins that drive no flop
+  set path {}
+  set net [[lindex $pins 0] getNet]
+  set loads [llength $pins]
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![is_repeater $inst] || [fanout $net] > $loads} break
+    lappend path $inst
+    set net [[$inst findITerm A] getNet]
+    set loads 1
+  }
+  set best [list [lead_score $gate $pins] "" ""]
+  foreach inst $path {
+    set master [[$inst getMaster] getName]
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if {$cell eq $master} continue
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+      set score [lead_score $gate $pins]
+      if {[better $score [lindex $best 0]]} {
+        set best [list $score $inst $cell]
+      }
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  }
+  lassign $best score inst cell
+  if {$inst ne ""} {
+    set master [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+    incr tuned
+  } else {
+    set master ""
+  }
+  lassign [lead_of $gate $pins slow] new_low new_high
+  lassign [lead_of $gate $pins fast] fast_low fast_high
+  puts [format "clock_eco: %s macro lead %.3f to %.3f ns at slow, now %.3f to %.3f ns (%.3f to %.3f ns at fast), %s %s to %s" \
+    $gate $low $high $new_low $new_high $fast_low $fast_high [expr {$inst eq "" ? "no change" : [$inst getName]}] $master $cell]
+}
+sta::worst_slack_cmd max
+puts "clock_eco: $tuned macro clock buffers sized"
+lassign [flop_span] first last
+puts [format "clock_eco: flops at slow from %.3f to %.3f ns, spread %.3f ns, on estimates for the changed nets" \
+  $first $last [expr {$last - $first}]]
+step_done "macro lead"
+
+# hold in every mode
+foreach mode {func bist shift} {
+  load_clock_mode $mode $spef_slow $spef_fast
+  repair_timing -hold -hold_margin 0.03
+  set mended [mend_hold]
+  puts "clock_eco: $mode hold [nanoseconds [sta::worst_slack_cmd min]] ns, $mended delay cells at endpoints left over"
+  step_done "repair_timing hold $mode"
+}
+
+legalize_changed
+step_done "detailed_placement"
+finish_reroute
+route_antennas
+place_fill
+
+write_layout $db_out $eco_dir
+extract_corners $eco_dir/after
+file copy -force $eco_dir/after_typ.spef $eco_dir/hilsa_zb.spef
+step_done "write and extract"
+
+# timing and the flops' spread from the new extraction
+foreach mode {func bist shift} {
+  load_mode $mode $eco_dir/after_slow.spef $eco_dir/after_fast.spef 0
+  set after($mode) [mode_summary after $mode]
+  report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > $::report_dir/after_$mode.rpt
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -endpoint_path_count 1 >> $::report_dir/after_$mode.rpt
+}
+load_mode func $eco_dir/after_slow.spef $eco_dir/after_fast.spef 0
+sta::worst_slack_cmd max
+walk_tree
+lassign [flop_span] first last
+puts [format "clock_eco: flops at slow from %.3f to %.3f ns, spread %.3f ns, extracted" $first $last [expr {$last - $first}]]
+step_done "timing after"
+
+foreach mode {func bist shift} {
+  puts "clock_eco: before $mode: $before($mode)"
+}
+foreach mode {func bist shift} {
+  puts "clock_eco: after $mode: $after($mode), antennas $::antenna_count, drc $::drc_count"
+}
+puts "clock_eco: times: [join $::step_times {, }]"
