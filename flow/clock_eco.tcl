@@ -72,6 +72,8 @@ set probe [insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::find_net [[$probe 
   -load_pins [list [sta_pin $probe]] -location [center [$probe getInst]] -buffer_name clock_eco_probe \
   -net_name clock_eco_probe_net]
 remove_buffer [$::block findInst [get_full_name $probe]]
+# the probe's net lost its extracted parasitics, which the mode's parasitics bring back
+load_clock_mode func $spef_slow $spef_fast 0
 sta::worst_slack_cmd max
 walk_tree
 
@@ -111,6 +113,26 @@ if {$round == 1} {
       lappend leaves $inst
     }
   }
+  # the buffers of a macro clock path keep the lead and take no flops
+  proc drives_macro {inst} {
+    set net [[output_of $inst] getNet]
+    while {1} {
+      set next ""
+      foreach iterm [loads_of $net] {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          return 1
+        }
+        if {[is_repeater $load] && ![is_dummy $load] && ![is_diode $load]} {
+          lappend next $load
+        }
+      }
+      if {[llength $next] != 1} {
+        return 0
+      }
+      set net [[output_of [lindex $next 0]] getNet]
+    }
+  }
   foreach leaf $leaves {
     set flops [dict get $::leaf_flops [$leaf getName]]
     set latest [tcl::mathfunc::max {*}[times_of $flops slow]]
@@ -127,7 +149,7 @@ if {$round == 1} {
     dict for {name owner} $::tree_gate {
       if {$owner ne $gate || $name eq [$leaf getName]} continue
       set candidate [$::block findInst $name]
-      if {$candidate eq "NULL" || [is_leaf $candidate]} continue
+      if {$candidate eq "NULL" || [is_leaf $candidate] || [drives_macro $candidate]} continue
       set output [[output_of $candidate] getNet]
       if {[fanout $output] >= 7 || $output eq $input_net} continue
       set gap [distance [center $candidate] $centre]
@@ -201,10 +223,16 @@ foreach name [dict keys $::leaf_flops] {
   foreach inst $candidates {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
+    # a resized cell's nets lose their extracted parasitics, so both sizes are judged with
+    # them estimated
+    set nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]]
+    estimate_nets $nets
+    set latest [tcl::mathfunc::max {*}[times_of $flops slow]]
     set best [list $latest $master]
     foreach cell {sg13g2_buf_8 sg13g2_buf_16} {
       if {[string index $cell end] eq "8" && $size >= 8} continue
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+      estimate_nets $nets
       set time [tcl::mathfunc::max {*}[times_of $flops slow]]
       if {$time < [lindex $best 0] - 0.005} {
         set best [list $time $cell]
@@ -212,6 +240,7 @@ foreach name [dict keys $::leaf_flops] {
     }
     lassign $best time cell
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+    estimate_nets $nets
     if {$cell ne $master} {
       puts [format "clock_eco: %s from %s to %s, leaf %s latest %.3f to %.3f ns" [$inst getName] $master $cell $name $latest $time]
       set latest $time
@@ -304,8 +333,24 @@ dict for {name flops} $::leaf_flops {
   }
 }
 set ::leaf_flops $leaf_flops_now
+
+# a branch buffer left driving a single late leaf adds a stage for nothing, and goes
+set bypassed 0
+dict for {name flops} $::leaf_flops {
+  set leaf [$::block findInst $name]
+  if {[tcl::mathfunc::max {*}[times_of $flops slow]] <= $window_high} continue
+  set net [[$leaf findITerm A] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || [fanout $net] != 1} continue
+  set inst [$driver getInst]
+  if {![is_repeater $inst] || [regexp {pad|lead|macro} [$inst getName]]} continue
+  puts "clock_eco: [$inst getName] drives only leaf $name and goes"
+  dict unset ::tree_gate [$inst getName]
+  remove_buffer $inst
+  incr bypassed
+}
 refresh
-puts "clock_eco: $moved_flops flops of late leaves moved to a neighbouring leaf"
+puts "clock_eco: $moved_flops flops of late leaves moved to a neighbouring leaf, $bypassed branch buffers with a single leaf taken out"
 step_done "late leaves"
 
 # pads ahead of early gates and leaves
@@ -447,12 +492,18 @@ dict for {gate pins} $::gate_macros {
     set net [[$inst findITerm A] getNet]
     set loads 1
   }
+  # a resized cell's nets lose their extracted parasitics, so every size, the present one
+  # included, is judged with the path's nets estimated
+  set path_nets [lsort -unique [concat {*}[lmap inst $path {list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]}]]]
+  estimate_nets $path_nets
+  lassign [lead_of $gate $pins slow] low high
   set best [list [lead_score $gate $pins] "" ""]
   foreach inst $path {
     set master [[$inst getMaster] getName]
     foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
       if {$cell eq $master} continue
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+      estimate_nets $path_nets
       set score [lead_score $gate $pins]
       if {[better $score [lindex $best 0]]} {
         set best [list $score $inst $cell]
@@ -465,13 +516,37 @@ dict for {gate pins} $::gate_macros {
     set master [[$inst getMaster] getName]
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
     incr tuned
+    set change "[$inst getName] $master to $cell"
   } else {
-    set master ""
+    set change "no size change"
+  }
+  estimate_nets $path_nets
+  # where no size brings the leads inside the window, a plain buffer of the path is taken out
+  # when they are short, or a pad goes ahead of the path when they are long
+  lassign [lead_of $gate $pins slow] new_low new_high
+  if {$new_low < $lead_low} {
+    foreach inst $path {
+      if {![regexp {^(clk_lead|clock_lead_pad)_} [$inst getName]]} continue
+      set name [$inst getName]
+      set path [lsearch -all -inline -not -exact $path $inst]
+      set input_net [remove_buffer $inst]
+      set path_nets [concat {*}[lmap other $path {list [[$other findITerm A] getNet] [[$other findITerm X] getNet]}]]
+      estimate_nets [lsort -unique [concat $path_nets [list $input_net]]]
+      append change ", $name out"
+      incr tuned
+      break
+    }
+  } elseif {$new_high > $lead_high && [llength $path]} {
+    set top [lindex $path end]
+    set pad [add_pad [$top findITerm A] $top clock_lead_pad]
+    estimate_nets [list [[$pad findITerm A] getNet] [[$pad findITerm X] getNet]]
+    append change ", [$pad getName] ahead of [$top getName]"
+    incr tuned
   }
   lassign [lead_of $gate $pins slow] new_low new_high
   lassign [lead_of $gate $pins fast] fast_low fast_high
-  puts [format "clock_eco: %s macro lead %.3f to %.3f ns at slow, now %.3f to %.3f ns (%.3f to %.3f ns at fast), %s %s to %s" \
-    $gate $low $high $new_low $new_high $fast_low $fast_high [expr {$inst eq "" ? "no change" : [$inst getName]}] $master $cell]
+  puts [format "clock_eco: %s macro lead %.3f to %.3f ns at slow, now %.3f to %.3f ns (%.3f to %.3f ns at fast), %s" \
+    $gate $low $high $new_low $new_high $fast_low $fast_high $change]
 }
 sta::worst_slack_cmd max
 puts "clock_eco: $tuned macro clock buffers sized"
