@@ -252,8 +252,8 @@ sta::worst_slack_cmd max
 puts "clock_eco: $sized buffers sized up ahead of late leaves"
 
 # a flop of a leaf that is still late goes to the nearest leaf of its gate within 150 um that
-# has room and ends 0.03 ns inside the window, and a leaf buffer left with no flop goes with
-# its dummy loads, as does a buffer ahead of it that then drives nothing
+# has room, or a dummy load to give up, and ends 0.03 ns inside the window; a leaf buffer left
+# with no flop goes with its dummy loads, as does a buffer ahead of it that then drives nothing
 proc take_out_unloaded {net} {
   while {[fanout $net] == 0} {
     set driver [driver_of $net]
@@ -277,6 +277,14 @@ proc take_out_unloaded {net} {
     set net $upper
   }
 }
+proc dummy_of {net} {
+  foreach iterm [loads_of $net] {
+    if {[is_dummy [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set moved_flops 0
 set leaf_latest [dict create]
 dict for {name flops} $::leaf_flops {
@@ -296,7 +304,7 @@ dict for {name flops} $::leaf_flops {
       set other_inst [$::block findInst $other]
       if {$other_inst eq "NULL" || ![is_leaf $other_inst]} continue
       set other_net [[output_of $other_inst] getNet]
-      if {[fanout $other_net] >= 8} continue
+      if {[fanout $other_net] >= 8 && [dummy_of $other_net] eq ""} continue
       set gap [distance [center [$flop getInst]] [center $other_inst]]
       if {$gap <= 150 && ($best eq "" || $gap < [lindex $best 0])} {
         set best [list $gap $other_net $other]
@@ -307,6 +315,12 @@ dict for {name flops} $::leaf_flops {
       continue
     }
     lassign $best gap other_net other
+    # a dummy load of the tree builder gives its place to the flop
+    if {[fanout $other_net] >= 8} {
+      set dummy [dummy_of $other_net]
+      [$dummy findITerm A] disconnect
+      odb::dbInst_destroy $dummy
+    }
     $flop disconnect
     $flop connect $other_net
     dict lappend ::leaf_flops $other $flop
@@ -364,6 +378,10 @@ step_done "late leaves"
 set ::pad_count 0
 set pad_master [[ord::get_db] findMaster $pad_cell]
 proc add_pad {pin_iterm inst prefix} {
+  # an earlier round's pads keep their names
+  while {[$::block findInst ${prefix}_$::pad_count] ne "NULL"} {
+    incr ::pad_count
+  }
   set name ${prefix}_$::pad_count
   incr ::pad_count
   set pad [odb::dbInst_create $::block $::pad_master $name]
