@@ -146,7 +146,7 @@ The ``clk_core`` pin is on the west edge at the middle of the central channel. T
 
 Every gate drives only a strong buffer beside it and, for a macro port group, the buffer of the macro clock pins. The tree below each gate buffer is built by the tree builder with clusters of at most 8 sinks, because the kit's fanout limit of 8 binds clock nets too. The groups of flops are then brought to the latest group by buffers ahead of their gates.
 
-The tree is finished on the routed database, on parasitics extracted at each corner. A leaf whose flops see more than 0.17 ns of slew at slow gets a buffer at the centre of each group of its flops within 250 um. The gate of the latest sink loses its pad buffers, one at a time, while that narrows the spread over every ``clk_core`` sink. Each macro clock buffer is then sized, with up to two plain buffers ahead of it, for the lead. A final ECO stage then moves each flop that hangs on a branch net onto a leaf, or gives it a leaf buffer of its own, moves leaf buffers that stand far from their flops to the flops' centre, and puts one or two buffers ahead of each gate whose earliest sink lies more than 0.58 ns before the latest ``clk_core`` sink at slow.
+The tree is finished on the routed database, on parasitics extracted at each corner. A leaf whose flops see more than 0.17 ns of slew at slow gets a buffer at the centre of each group of its flops within 250 um. The gate of the latest sink loses its pad buffers, one at a time, while that narrows the spread over every ``clk_core`` sink. Each macro clock buffer is then sized, with up to two plain buffers ahead of it, for the lead. A final ECO stage then moves each flop that hangs on a branch net onto a leaf, or gives it a leaf buffer of its own, moves leaf buffers that stand far from their flops to the flops' centre, and puts one or two buffers ahead of each gate whose earliest sink lies more than 0.58 ns before the latest ``clk_core`` sink at slow. A clock balance stage last brings the flops' arrivals at slow into a window of 0.29 ns (2.62 to 2.91 ns): a leaf buffer hung on a branch buffer far from its flops moves onto a buffer of the same gate's tree beside them, a flop of a leaf that stays late moves to a neighbouring leaf, a branch buffer left with a single late leaf is taken out, ``sg13g2_buf_2`` pads of about 0.12 ns each go ahead of the clock pin of each gate, and then of each leaf, whose earliest flop is early, where the paths that its flops launch have the room, and the buffers of each macro clock path are sized, or one of them taken out or a pad added, for the lead.
 
 Clock gates are ``sg13g2_slgcp_1`` cells wrapped in ``hilsa_clock_gate``, with ``scan_en`` on their test enable. Every unit has a gate near the root of its subtree, so an idle unit stops its whole subtree. The gates of single storage entries (each span-queue entry, readout skid entry and coarse-test data slot) also take ``clk_core`` directly. Their enables already imply the unit's enable, so no gate sits behind another gate and every gate is one level below the root. Every macro port group also has its own gate (for example set 0 depth port A, with the three macros' ``A_CLK`` and ``A_BIST_CLK``, the port flops and the capture flops). A macro's clock pins and the flops that drive its inputs and capture its outputs share that gate, so their clock paths part only below it and the on-chip variation between them stays small.
 

@@ -6,11 +6,13 @@
 # extraction and
 #   - moves a late leaf buffer whose driver stands far from its flops onto a buffer of the
 #     same gate's tree beside them, and takes out the buffers that then drive nothing,
-#   - sizes up the buffer ahead of a leaf that is still late,
+#   - moves the flops of a leaf that is still late to neighbouring leaves, and takes out a
+#     branch buffer left driving a single late leaf,
 #   - puts pads ahead of the clock pin of a gate whose earliest flop is early, and ahead of
 #     an early leaf buffer, while the latest flop behind them stays inside the window and
 #     the paths that they launch have the room,
-#   - sizes the buffers on a macro clock path whose lead lies outside its window,
+#   - from the second round, pads or shortens a macro clock path whose lead lies outside
+#     its window,
 # then repairs hold in every mode, routes the changed nets and extracts each corner
 source flow/kit.tcl
 source flow/eco_procs.tcl
@@ -206,51 +208,6 @@ puts "clock_eco: $rehomed leaf buffers moved to a buffer near their flops, $::re
 step_done "far leaves"
 
 # late leaves
-# the buffer ahead of a leaf whose latest flop is after the window, and the leaf buffer
-# itself, are tried at the next sizes up; a size stays when it brings the leaf earlier
-set sized 0
-foreach name [dict keys $::leaf_flops] {
-  set leaf [$::block findInst $name]
-  if {$leaf eq "NULL"} continue
-  set flops [dict get $::leaf_flops $name]
-  set latest [tcl::mathfunc::max {*}[times_of $flops slow]]
-  if {$latest <= $window_high} continue
-  set driver [driver_of [[$leaf findITerm A] getNet]]
-  set candidates [list $leaf]
-  if {$driver ne "" && [is_repeater [$driver getInst]]} {
-    lappend candidates [$driver getInst]
-  }
-  foreach inst $candidates {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
-    # a resized cell's nets lose their extracted parasitics, so both sizes are judged with
-    # them estimated
-    set nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]]
-    estimate_nets $nets
-    set latest [tcl::mathfunc::max {*}[times_of $flops slow]]
-    set best [list $latest $master]
-    foreach cell {sg13g2_buf_8 sg13g2_buf_16} {
-      if {[string index $cell end] eq "8" && $size >= 8} continue
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-      estimate_nets $nets
-      set time [tcl::mathfunc::max {*}[times_of $flops slow]]
-      if {$time < [lindex $best 0] - 0.005} {
-        set best [list $time $cell]
-      }
-    }
-    lassign $best time cell
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-    estimate_nets $nets
-    if {$cell ne $master} {
-      puts [format "clock_eco: %s from %s to %s, leaf %s latest %.3f to %.3f ns" [$inst getName] $master $cell $name $latest $time]
-      set latest $time
-      incr sized
-    }
-  }
-}
-sta::worst_slack_cmd max
-puts "clock_eco: $sized buffers sized up ahead of late leaves"
-
 # a flop of a leaf that is still late goes to the nearest leaf of its gate within 150 um that
 # has room, or a dummy load to give up, and ends 0.03 ns inside the window; a leaf buffer left
 # with no flop goes with its dummy loads, as does a buffer ahead of it that then drives nothing
@@ -471,35 +428,23 @@ puts "clock_eco: $leaf_pads pads ahead of early leaves, $pads_out pads of earlie
 step_done "leaf pads"
 
 # macro clock lead
-# each buffer on a macro clock path below its gate, which serves the macro pins alone, is
-# tried at each size; the size that leaves the pins' leads over the gate's flops least far
-# outside the window at slow stays, then the one with the lead at fast over 0.12 ns, the
-# macro clock pins' slew under 85% of their limit and the mean lead nearest 0.30 ns
+# from the second round, on the extraction of the round before: where a port group's macro
+# pins lead its flops by more than the window at slow, a pad of about 0.12 ns goes ahead of
+# the group's macro clock path if the shortest lead stays inside the window; where they lead
+# by less, a plain buffer of the path (0.12 to 0.14 ns) comes out if the longest lead stays
+# inside it. the timer's estimate for a resized or moved macro clock net differs from its
+# extraction by up to 0.1 ns, so no size is changed on it
 proc lead_of {gate pins corner} {
   set flop_mean [mean [times_of [dict get $::gate_flops $gate] $corner]]
   set leads [lmap pin $pins {expr {$flop_mean - [arrival $pin $corner]}}]
   list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
 }
-proc lead_score {gate pins} {
-  lassign [lead_of $gate $pins slow] low high
-  lassign [lead_of $gate $pins fast] fast_low fast_high
-  set outside [expr {max(0.0, $high - $::lead_high) + max(0.0, $::lead_low - $low)}]
-  set penalty [expr {max(0.0, 0.12 - $fast_low) + 10.0 * max(0.0, [worst_slew $pins] - 0.85 * 0.5952)}]
-  list $outside [expr {$penalty + 0.1 * abs(($low + $high) / 2.0 - 0.30)}]
-}
-# a size is better when it leaves the leads less far outside the window at slow, or as far
-# and with less penalty
-proc better {score best} {
-  lassign $score outside penalty
-  lassign $best best_outside best_penalty
-  expr {$outside < $best_outside - 0.002 || ($outside <= $best_outside + 0.002 && $penalty < $best_penalty - 0.002)}
-}
 set tuned 0
 dict for {gate pins} $::gate_macros {
-  if {$gate eq ""} continue
+  if {$gate eq "" || $round == 1} continue
   lassign [lead_of $gate $pins slow] low high
   if {$low >= $lead_low && $high <= $lead_high} continue
-  # the buffers between the gate and the macro pins that drive no flop
+  # the buffers between the gate and the macro pins that serve the macro pins alone
   set path {}
   set net [[lindex $pins 0] getNet]
   set loads [llength $pins]
@@ -510,64 +455,27 @@ dict for {gate pins} $::gate_macros {
     set net [[$inst findITerm A] getNet]
     set loads 1
   }
-  # a resized cell's nets lose their extracted parasitics, so every size, the present one
-  # included, is judged with the path's nets estimated
-  set path_nets [lsort -unique [concat {*}[lmap inst $path {list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]}]]]
-  estimate_nets $path_nets
-  lassign [lead_of $gate $pins slow] low high
-  set best [list [lead_score $gate $pins] "" ""]
-  foreach inst $path {
-    set master [[$inst getMaster] getName]
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-      if {$cell eq $master} continue
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-      estimate_nets $path_nets
-      set score [lead_score $gate $pins]
-      if {[better $score [lindex $best 0]]} {
-        set best [list $score $inst $cell]
-      }
-    }
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
-  }
-  lassign $best score inst cell
-  if {$inst ne ""} {
-    set master [[$inst getMaster] getName]
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-    incr tuned
-    set change "[$inst getName] $master to $cell"
-  } else {
-    set change "no size change"
-  }
-  estimate_nets $path_nets
-  # where no size brings the leads inside the window, a plain buffer of the path is taken out
-  # when they are short, or a pad goes ahead of the path when they are long
-  lassign [lead_of $gate $pins slow] new_low new_high
-  if {$new_low < $lead_low} {
-    foreach inst $path {
-      if {![regexp {^(clk_lead|clock_lead_pad)_} [$inst getName]]} continue
-      set name [$inst getName]
-      set path [lsearch -all -inline -not -exact $path $inst]
-      set input_net [remove_buffer $inst]
-      set path_nets [concat {*}[lmap other $path {list [[$other findITerm A] getNet] [[$other findITerm X] getNet]}]]
-      estimate_nets [lsort -unique [concat $path_nets [list $input_net]]]
-      append change ", $name out"
-      incr tuned
-      break
-    }
-  } elseif {$new_high > $lead_high && [llength $path]} {
+  set change "no change"
+  if {$high > $lead_high && $low - 0.12 >= $lead_low && [llength $path]} {
     set top [lindex $path end]
     set pad [add_pad [$top findITerm A] $top clock_lead_pad]
-    estimate_nets [list [[$pad findITerm A] getNet] [[$pad findITerm X] getNet]]
-    append change ", [$pad getName] ahead of [$top getName]"
+    set change "[$pad getName] ahead of [$top getName]"
     incr tuned
+  } elseif {$low < $lead_low && $high + 0.14 <= $lead_high} {
+    foreach inst $path {
+      if {[regexp {^(clk_lead|clock_lead_pad)_} [$inst getName]]} {
+        set change "[$inst getName] out"
+        remove_buffer $inst
+        incr tuned
+        break
+      }
+    }
   }
-  lassign [lead_of $gate $pins slow] new_low new_high
-  lassign [lead_of $gate $pins fast] fast_low fast_high
-  puts [format "clock_eco: %s macro lead %.3f to %.3f ns at slow, now %.3f to %.3f ns (%.3f to %.3f ns at fast), %s" \
-    $gate $low $high $new_low $new_high $fast_low $fast_high $change]
+  puts [format "clock_eco: %s macro lead %.3f to %.3f ns at slow, %s" $gate $low $high $change]
 }
+refresh
 sta::worst_slack_cmd max
-puts "clock_eco: $tuned macro clock buffers sized"
+puts "clock_eco: $tuned macro clock paths changed"
 lassign [flop_span] first last
 puts [format "clock_eco: flops at slow from %.3f to %.3f ns, spread %.3f ns, on estimates for the changed nets" \
   $first $last [expr {$last - $first}]]
