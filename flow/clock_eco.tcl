@@ -432,8 +432,9 @@ step_done "leaf pads"
 # pins lead its flops by more than the window at slow, a pad of about 0.12 ns goes ahead of
 # the group's macro clock path if the shortest lead stays inside the window; where they lead
 # by less, a plain buffer of the path (0.12 to 0.14 ns) comes out if the longest lead stays
-# inside it. the timer's estimate for a resized or moved macro clock net differs from its
-# extraction by up to 0.1 ns, so no size is changed on it
+# inside it, and otherwise the group's earliest leaves take a pad each until the mean of its
+# flops has moved far enough. the timer's estimate for a resized or moved macro clock net
+# differs from its extraction by up to 0.1 ns, so no size is changed on it
 proc lead_of {gate pins corner} {
   set flop_mean [mean [times_of [dict get $::gate_flops $gate] $corner]]
   set leads [lmap pin $pins {expr {$flop_mean - [arrival $pin $corner]}}]
@@ -470,6 +471,32 @@ dict for {gate pins} $::gate_macros {
         break
       }
     }
+  } elseif {$low < $lead_low} {
+    # short by less than a buffer: the group's earliest leaves take a pad each, which moves
+    # the mean of its flops later by 0.12 ns times their share of the group's flops
+    set group [dict get $::gate_flops $gate]
+    set need [expr {$lead_low + 0.005 - $low}]
+    set leaves {}
+    dict for {name flops} $::leaf_flops {
+      if {[dict get $::tree_gate $name] eq $gate} {
+        lappend leaves [list {*}[span_of $flops] $name]
+      }
+    }
+    set padded {}
+    foreach entry [lsort -real -index 0 $leaves] {
+      lassign $entry earliest latest name
+      if {$need <= 0} break
+      set flops [dict get $::leaf_flops $name]
+      set step [expr {0.12 * [llength $flops] / [llength $group]}]
+      if {$high + $lead_low + 0.005 - $low - $need + $step > $lead_high} continue
+      if {$latest + 0.12 > $::window_high || [launch_room $flops] < 0.2} continue
+      set leaf [$::block findInst $name]
+      add_pad [$leaf findITerm A] $leaf clock_leaf_pad
+      set need [expr {$need - $step}]
+      lappend padded $name
+      incr tuned
+    }
+    set change "pads ahead of [llength $padded] early leaves of the group"
   }
   puts [format "clock_eco: %s macro lead %.3f to %.3f ns at slow, %s" $gate $low $high $change]
 }
