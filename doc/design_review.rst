@@ -74,7 +74,7 @@ Cases worked through that hold as planned are two spans on one word one cycle ap
      - medium
      - The lead is a designed offset of 0.3 ns within 0.05 ns at slow and at least 0.15 ns at fast, and the flops' spread is budgeted at 0.3 ns. The trunk from the west pin runs on Metal5 with strong buffers.
      - the skew and insertion script at slow, typical and fast, with each macro's offset and the flops' spread reported apart, sign-off timing at slow and fast in func and bist
-     - insertion 2.964 ns and skew 0.578 ns at slow, both within their caps at every corner, and the lead re-derived at typical and fast (plan, section Macro input hold); the flops' spread of 0.521 ns at slow exceeds its 0.3 ns budget and 6 of 44 macro clock pins lie outside the lead window at slow (runs/backend_final_eco.rst), open
+     - after the clock balance stage, flops' spread 0.286, 0.216 and 0.215 ns, insertion 2.908, 1.865 and 1.288 ns and skew 0.530, 0.370 and 0.291 ns at slow, typical and fast, every macro clock pin inside the lead window at slow (0.261 to 0.350 ns) and positive at typical and fast, with the lead re-derived there (plan, section Macro input hold) (runs/backend_clock_eco.rst), passed
    * - S1
      - After ``rst_core_n`` alone nothing sends the configuration again, so ``span_ready`` never rises and the span port hangs.
      - high

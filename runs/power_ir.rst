@@ -1,7 +1,7 @@
 Power and IR drop of the three workloads
 ========================================
 
-The figures are from the final database after the final ECO stage (runs/backend_final_eco.rst), with the stage's typical SPEF at the typical corner (1.20 V, 25 C), the func constraints and the clocks propagated through the routed tree. The activity is the zero-delay simulation of ``+test=idle``, ``+test=partial`` and ``+test=workload`` on this database's netlist (``make power-budgets``), and the tables are excerpts of ``make power-reports`` (written by scripts/power/power_reports.py) and ``make ir-reports`` (scripts/ir/ir_reports.py).
+The figures are from the final database after the clock balance stage (runs/backend_clock_eco.rst), with the stage's typical SPEF at the typical corner (1.20 V, 25 C), the func constraints and the clocks propagated through the routed tree. The activity is the zero-delay simulation of ``+test=idle``, ``+test=partial`` and ``+test=workload`` on this database's netlist (``make power-budgets``), and the tables are excerpts of ``make power-reports`` (written by scripts/power/power_reports.py) and ``make ir-reports`` (scripts/ir/ir_reports.py).
 
 Power
 -----
@@ -11,16 +11,16 @@ Each workload is averaged over whole lines at the display's rate of one line per
 ============  ===========  ==================  ===============  ==================  ===========  ============  ==========  ==========
 workload      window (ns)  clock network (mW)  sequential (mW)  combinational (mW)  macros (mW)  leakage (uW)  cells (mW)  total (mW)
 ============  ===========  ==================  ===============  ==================  ===========  ============  ==========  ==========
-idle               43,500               1.865            0.271               0.008        0.003          16.1       2.144       2.148
-partial load       53,940               8.470            7.155               1.319        1.273          16.2      16.943      18.216
-full load          53,940              18.995           21.006               5.542       13.148          16.1      45.544      58.692
+idle               43,500               1.984            0.271               0.008        0.003          16.1       2.264       2.268
+partial load       53,940               8.528            7.155               1.318        1.273          16.2      17.001      18.274
+full load          53,940              19.210           21.005               5.540       13.148          16.1      45.756      58.904
 ============  ===========  ==================  ===============  ==================  ===========  ============  ==========  ==========
 
 ===============================================  ============================  ============  ======
 budget                                           measured                      limit         result
 ===============================================  ============================  ============  ======
-idle standard cells against full load            4.71% (2.144 of 45.544 mW)    at most 15%   pass
-partial load against full load, macros included  31.04% (18.216 of 58.692 mW)  at most 55%   pass
+idle standard cells against full load            4.95% (2.264 of 45.756 mW)    at most 15%   pass
+partial load against full load, macros included  31.02% (18.274 of 58.904 mW)  at most 55%   pass
 flops behind clock gates                         99.72% (8,168 of 8,191)       at least 95%  pass
 ===============================================  ============================  ============  ======
 
@@ -29,25 +29,25 @@ A cell belongs to the unit in the first part of its name. A cell without one bel
 ==================  =========  =================  ==============
 unit                idle (mW)  partial load (mW)  full load (mW)
 ==================  =========  =================  ==============
-u_fine_walk             0.005              3.476          18.100
-u_buf0                  0.049              2.419          12.769
-u_buf1                  0.089              2.385           9.036
-u_coarse_test           0.037              1.081           5.988
-u_setup                 0.009              4.396           4.569
-u_block_gen             0.005              0.483           2.687
-u_readout               0.265              1.869           2.133
-u_cdc                   0.658              0.656           0.665
-u_line_ctrl             0.010              0.101           0.481
-u_span_queue            0.059              0.236           0.462
-u_counters              0.095              0.140           0.384
-u_bist                  0.017              0.020           0.027
+u_fine_walk             0.008              3.493          18.177
+u_buf0                  0.049              2.418          12.748
+u_buf1                  0.089              2.389           9.047
+u_coarse_test           0.041              1.084           5.991
+u_setup                 0.015              4.403           4.575
+u_block_gen             0.005              0.506           2.817
+u_readout               0.306              1.810           2.073
+u_cdc                   0.671              0.669           0.678
+u_line_ctrl             0.016              0.107           0.487
+u_span_queue            0.075              0.252           0.478
+u_counters              0.122              0.168           0.412
+u_bist                  0.020              0.022           0.030
 u_regs                  0.023              0.023           0.023
 u_reset_sync            0.010              0.010           0.010
-clock tree, shared      0.816              0.816           0.816
+clock tree, shared      0.817              0.817           0.817
 logic, shared           0.000              0.104           0.541
 ==================  =========  =================  ==============
 
-At idle the shared clock tree (0.816 mW), the AHB side's crossing registers (0.658 mW) and the readout (0.265 mW) take most of the power, since their clocks run while the display is blanked.
+At idle the shared clock tree (0.817 mW), the AHB side's crossing registers (0.671 mW) and the readout (0.306 mW) take most of the power, since their clocks run while the display is blanked.
 
 The budget check and the power reports now read the platform's cell Liberty, which the flow times with, and propagate the clocks through the routed tree. Before, they read the kit's newer cell Liberty with ideal clocks, which gave 59.526 mW at full load on the closed layout against 58.686 mW with the present method on the same layout.
 
@@ -82,12 +82,12 @@ Each rail is fed at its five TopMetal2 pins, on VDD at x = 526, 1579 and 2631 um
 ==========  ==========  ====  ==========  ======  ================  ========
 run         power (mW)  rail  worst (mV)  (%)     at 1.25x (mV)     (%)
 ==========  ==========  ====  ==========  ======  ================  ========
-full load       58.692  VDD         3.52   0.293              4.40     0.367
-full load       58.692  VSS         2.98   0.248              3.73     0.310
-partial         18.216  VDD         1.56   0.130              1.95     0.163
-partial         18.216  VSS         1.34   0.112              1.68     0.140
-idle             2.148  VDD         0.76   0.063              0.95     0.079
-idle             2.148  VSS         0.61   0.051              0.77     0.064
+full load       58.904  VDD         3.53   0.294              4.41     0.368
+full load       58.904  VSS         2.99   0.249              3.74     0.311
+partial         18.274  VDD         1.57   0.131              1.96     0.164
+partial         18.274  VSS         1.35   0.113              1.69     0.141
+idle             2.268  VDD         0.77   0.064              0.96     0.080
+idle             2.268  VSS         0.62   0.052              0.78     0.065
 ==========  ==========  ====  ==========  ======  ================  ========
 
 Only full load is judged: IR DROP PASS. The worst VDD point lies at the west end of the central channel beside the set 1 depth macros (449.8, 468.7 um), far from the taps on the north and south edges.
