@@ -38,7 +38,7 @@ Cases worked through that hold as planned are two spans on one word one cycle ap
      - high
      - The reset synchronizer, the synchronizers and handshake flops of every crossing, the ``pix_ready`` register and every gate's enable flop stay on the ungated tree. ``span_valid`` and ``pix_ready`` drive their gate enables directly.
      - ``+test=idle`` on RTL and on the final netlist, the clock gating script, the power script on the ``+test=idle`` and ``+test=partial`` activity
-     - passed on RTL, commit 5a74067; ``+test=idle`` and ``+test=partial`` pass on the final netlist from random and all-ones starts in the sign-off gate-level step, gating 99.72%, idle cells 4.71% and partial load 31.04% of full load (runs/power_ir.rst)
+     - passed on RTL, commit 5a74067; ``+test=idle`` and ``+test=partial`` pass on the final netlist from random and all-ones starts in the sign-off gate-level step, gating 99.72%, idle cells 4.95% and partial load 31.02% of full load (runs/power_ir.rst)
    * - R5
      - BIST starts during the clear after reset, so ``BIST_EN`` changes with ``MEN`` high against the datasheet's rule. BIST during a blanked display with a line half sent sends the rest of it as background. In scan shift the enables come from shifting flops and every macro is accessed at random.
      - high

@@ -1,7 +1,7 @@
 Hilsa-ZB integration
 ====================
 
-``hilsa_zb`` is handed over as one flat hard block with a die of 3157.44 x 1621.62 um (5.12 mm2). It sits between the span setup engine on its west side and the video timing block on its east side, with the AHB fabric and the test controller to the south. The block uses every routing layer from Metal1 to TopMetal2, so chip-level routing passes around it. The figures below are taken from the final layout (after the final ECO stage), its hand-off views and the sign-off run on it.
+``hilsa_zb`` is handed over as one flat hard block with a die of 3157.44 x 1621.62 um (5.12 mm2). It sits between the span setup engine on its west side and the video timing block on its east side, with the AHB fabric and the test controller to the south. The block uses every routing layer from Metal1 to TopMetal2, so chip-level routing passes around it. The figures below are taken from the final layout (after the clock balance stage), its hand-off views and the sign-off run on it.
 
 Pins
 ----
@@ -113,11 +113,11 @@ The two clocks are asynchronous, and no phase or frequency relation between them
 =============  ==================  ==================  ==================
 Clock          Slow (ns)           Typical (ns)        Fast (ns)
 =============  ==================  ==================  ==================
-``clk_core``   2.162 to 2.713      1.366 to 1.736      0.909 to 1.183
+``clk_core``   2.161 to 2.665      1.369 to 1.722      0.922 to 1.199
 ``hclk``       1.191 to 1.272      0.766 to 0.820      0.517 to 0.574
 =============  ==================  ==================  ==================
 
-The clock-tree check of ``make backend-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.964 ns at slow against the 3.0 ns limit.
+The clock-tree check of ``make backend-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.908 ns at slow against the 3.0 ns limit.
 
 Port budgets
 ------------
@@ -180,24 +180,24 @@ At the chip level the block is timed from its Liberty view, whose figures count 
      - Fast (ns)
    * - ``span_valid``, ``span_data``
      - setup
-     - 0.814
-     - 0.403
-     - 0.166
+     - 0.698
+     - 0.332
+     - 0.120
    * - ``span_valid``, ``span_data``
      - hold
-     - 1.840
-     - 1.198
-     - 0.825
+     - 1.958
+     - 1.269
+     - 0.871
    * - ``pix_ready``
      - setup
-     - 0.958
-     - 0.626
-     - 0.429
+     - 0.627
+     - 0.416
+     - 0.290
    * - ``pix_ready``
      - hold
-     - 1.845
-     - 1.177
-     - 0.792
+     - 2.148
+     - 1.371
+     - 0.924
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
      - setup
      - 0.183
@@ -210,9 +210,9 @@ At the chip level the block is timed from its Liberty view, whose figures count 
      - 0.407
    * - ``hresetn``
      - recovery
-     - 2.141
-     - 1.239
-     - 0.732
+     - 2.147
+     - 1.243
+     - 0.735
    * - ``hresetn``
      - removal
      - 0.699
@@ -220,19 +220,19 @@ At the chip level the block is timed from its Liberty view, whose figures count 
      - 0.360
    * - ``rst_core_n``
      - recovery
-     - -1.373
-     - -0.888
-     - -0.616
+     - -1.372
+     - -0.887
+     - -0.615
    * - ``span_ready``
      - clock to output
-     - 3.047
-     - 1.914
-     - 1.274
+     - 3.149
+     - 1.976
+     - 1.316
    * - ``pix_valid``, ``pix_eol``, ``pix_line``, ``pix_data``
      - clock to output
-     - 4.554
-     - 2.814
-     - 1.817
+     - 4.875
+     - 3.013
+     - 1.948
    * - ``hrdata``
      - clock to output
      - 6.207
@@ -314,20 +314,20 @@ south  2     2/3 of width   2104.96         VDD 12.58, VSS 30.58
      - Each rail
      - Each tap, shared evenly
    * - full load (the ``+test=workload`` run)
-     - 48.9 mA (58.692 mW)
+     - 49.1 mA (58.904 mW)
      - 9.8 mA
    * - 1.25 times full load, the IR design point
-     - 61.1 mA
-     - 12.2 mA
+     - 61.4 mA
+     - 12.3 mA
 
 The chip must connect all ten taps. The current of each tap was not measured, and the busiest tap of a rail carries at least the even share.
 
 IR drop
 -------
 
-The block's static drop is limited to 2% of the supply per rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full-load power. ``make ir-reports`` on the final layout, fed ideally at the ten taps, found 3.52 mV (0.29%) on VDD and 2.98 mV (0.25%) on VSS at the full-load power of 58.692 mW at typical, so at 1.25 times that power the block drops 4.40 mV on VDD and 3.73 mV on VSS (runs/power_ir.rst). The sign-off IR step solves the same grid at its own power figure, the mean over the whole bench run.
+The block's static drop is limited to 2% of the supply per rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full-load power. ``make ir-reports`` on the final layout, fed ideally at the ten taps, found 3.53 mV (0.29%) on VDD and 2.99 mV (0.25%) on VSS at the full-load power of 58.904 mW at typical, so at 1.25 times that power the block drops 4.41 mV on VDD and 3.74 mV on VSS (runs/power_ir.rst). The sign-off IR step solves the same grid at its own power figure, the mean over the whole bench run.
 
-Static drops of the levels add, so the chip must share its own IR limit between its grid up to the taps and the block. Budgeted at its limit, the block takes 2% (24 mV) of each rail at 1.25 times full load. Budgeted at its measured drop, it takes 4.40 mV of VDD and 3.73 mV of VSS there. The chip's grid up to the taps gets the rest of the chip's limit.
+Static drops of the levels add, so the chip must share its own IR limit between its grid up to the taps and the block. Budgeted at its limit, the block takes 2% (24 mV) of each rail at 1.25 times full load. Budgeted at its measured drop, it takes 4.41 mV of VDD and 3.74 mV of VSS there. The chip's grid up to the taps gets the rest of the chip's limit.
 
 Antennas
 --------

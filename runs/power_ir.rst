@@ -70,7 +70,7 @@ sign-off's copies of the macro Liberty                              50.755 mW   
 sign-off ``power_mw``                                               50.755 mW
 ==================================================================  ==========  ========
 
-The window accounts for nearly all of it. Segment by segment the run draws about 60 mW up to 58.2 us, 58.7 mW over lines 5 to 8 and 29.2 mW in the tail, which is 5.2 mW of the difference. The other 2.9 mW is in the macros. The SRAM Liberty puts the macro energy on the clock pin under conditions on the enables, and the timer multiplies the clock's toggle rate by the probability of each condition, each averaged over the window. Since the macro clocks are gated, edges and enables occur together, and a window that joins busy and idle phases loses that correlation. Macro power is therefore an estimate to about 10% at full load.
+On the final layout the sign-off's ``power_mw`` is 50.926 mW against the project's 58.904 mW, the same gap. The window accounts for nearly all of it. Segment by segment the run draws about 60 mW up to 58.2 us, 58.7 mW over lines 5 to 8 and 29.2 mW in the tail, which is 5.2 mW of the difference. The other 2.9 mW is in the macros. The SRAM Liberty puts the macro energy on the clock pin under conditions on the enables, and the timer multiplies the clock's toggle rate by the probability of each condition, each averaged over the window. Since the macro clocks are gated, edges and enables occur together, and a window that joins busy and idle phases loses that correlation. Macro power is therefore an estimate to about 10% at full load.
 
 The full-load reference of the budgets is the project's figure, because the specification runs every workload at the display's line rate and defines full load as the sustained workload, so it is measured over whole lines at that rate, like the partial-load lines and the idle window. The sign-off ``power_mw`` is the mean over the whole bench run and is the power at which the sign-off's IR step solves the drop. A sign-off window of lines 5 to 8 would bring the two within about 0.2 mW; it was not run.
 
@@ -98,17 +98,17 @@ Only full load is judged: IR DROP PASS. The worst VDD point lies at the west end
 Grid current density
 --------------------
 
-``make current-density`` (scripts/ir/current_density.py) judges the sign-off IR step's per-segment currents of the VDD and VSS grid on the final layout against the average DC current limits of the kit's technology LEF, read at run time, with wire widths and via cut counts taken from the same database's grid model. The worst segment of each layer, on VDD:
+``make current-density CURRENT_DIR=build/signoff/final2/ir`` (scripts/ir/current_density.py) judges the sign-off IR step's per-segment currents of the VDD and VSS grid on the final layout against the average DC current limits of the kit's technology LEF, read at run time, with wire widths and via cut counts taken from the same database's grid model. The worst segment of each layer, on VDD:
 
 =========  ==============  ===============  ==============  ========
 layer      limit           worst current    width or cuts   of limit
 =========  ==============  ===============  ==============  ========
-Metal1     1 mA/um         0.0464 mA        0.210 um        22.1%
-Metal4     2 mA/um         0.1935 mA        2.810 um        3.4%
-Metal5     2 mA/um         0.1880 mA        2.500 um        3.8%
-TopVia1    1.4 mA a cut    0.1724 mA        4 cuts          3.1%
-TopMetal1  15 mA/um        2.2290 mA        6.000 um        2.5%
-TopMetal2  16 mA/um        5.5480 mA        12.000 um       2.9%
+Metal1     1 mA/um         0.0463 mA        0.210 um        22.1%
+Metal4     2 mA/um         0.1939 mA        2.810 um        3.5%
+Metal5     2 mA/um         0.1884 mA        2.500 um        3.8%
+TopVia1    1.4 mA a cut    0.1729 mA        4 cuts          3.1%
+TopMetal1  15 mA/um        2.2350 mA        6.000 um        2.5%
+TopMetal2  16 mA/um        5.5630 mA        12.000 um       2.9%
 =========  ==============  ===============  ==============  ========
 
-Every layer and via of both rails passes (CURRENT DENSITY PASS), the worst being a Metal1 cell pin shape at 22.1%. The check reads the LEF's cut figures per cut, as the kit's process specification gives them. Not checked: AC, RMS and peak current, for which the LEF has no limits, derating from the limits' 105 C to the slow corner's 125 C, the higher allowance for narrow wires, about 16,800 slivers of pin shapes a rail that the solver cuts narrower than the layer's minimum width, the step from a pin shape into its cell, and signal nets.
+Every layer and via of both rails passes (CURRENT DENSITY PASS), the worst being a Metal1 cell pin shape at 22.1%. The check reads the LEF's cut figures per cut, as the kit's process specification gives them. Not checked: AC, RMS and peak current, for which the LEF has no limits, derating from the limits' 105 C to the slow corner's 125 C, the higher allowance for narrow wires, about 16,700 to 16,900 slivers of pin shapes a rail that the solver cuts narrower than the layer's minimum width, the step from a pin shape into its cell, and signal nets.

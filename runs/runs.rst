@@ -129,3 +129,13 @@ without the macros.
      - 0 router violations, 0 antenna nets, 0 DRC errors
      - 936,109 standard cells (hold-area check)
      - backend_final_eco.rst, signoff_final.rst, signoff_paths.rst, power_ir.rst
+   * - clock balance stage, three rounds, and sign-off run
+     - 33b4859
+     - final, streamed, full sign-off run
+     - +0.147 (back end)
+     - 0.000
+     - +0.040 at fast
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 937,007 standard cells (hold-area check)
+     - backend_clock_eco.rst, signoff_final.rst, signoff_paths.rst, power_ir.rst

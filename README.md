@@ -4,42 +4,42 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 29 checks passed, DRC (0 errors, density not checked) and LVS among them (runs/signoff_final.rst). The block is not yet signed off as a whole, because one own check misses: the clock-tree check meets the skew and insertion caps at every corner but not the plan's 0.3 ns budget for the flops' spread, nor the macro clock lead window on 6 of 44 pins at slow. That miss is listed under Status and in signoff/pending, and `make signoff` has not yet been run from a clean checkout.
+The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. Release 1.0 has not been made: `make signoff` has not yet been run to its end from a clean checkout, nor `signoff run --release`.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it at commit 1d105a8, final ECO stage included (`make close`, `make gds`, then `make backend-checks`, `make power-budgets`, `make power-reports`, `make ir-reports` and the other own checks), and from `signoff run signoff/hilsa_zb.toml -j 8 --record --out build/signoff/final` on that layout (runs/signoff_final.rst, runs/backend_final_eco.rst, runs/power_ir.rst, runs/signoff_paths.rst).
+Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it at commit 73e54c0, clock balance stage included (`make close`, `make gds`, then `make backend-checks`, `make power-budgets`, `make power-reports`, `make ir-reports` and the other own checks), and from `signoff run signoff/hilsa_zb.toml -j 8 --record --out build/signoff/final2` on that layout (runs/signoff_final.rst, runs/backend_clock_eco.rst, runs/power_ir.rst, runs/signoff_paths.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup | 8.70 ns at slow 1.08 V 125 C, 5% OCV | +0.150 ns at slow (func, bist) | sign-off timing step |
-| hold | at slow and fast in every mode | +0.031 ns at fast in func, shift and bist | as above |
+| clk_core setup | 8.70 ns at slow 1.08 V 125 C, 5% OCV | +0.173 ns at slow (func, bist) | sign-off timing step |
+| hold | at slow and fast in every mode | +0.025 ns at fast in func, shift and bist | as above |
 | hclk | 20.0 ns | met | as above |
 | line time, workload | at most 1,550 cycles | 1,448 cycles (MAX_LINE_CYCLES) | `+test=workload`, sign-off bench |
 | readout time | at most 480 cycles | 480 cycles | as above |
 | back-to-front scene | reported, outside the envelope | 1,632 cycles, counted as overruns | `+test=backtofront`, as above |
 | logic cells | about 30,000 | 30,111 at SPAN_QUEUE_DEPTH 4 (31,556 at 8) | ORFS synthesis, doc/plan.rst section Cells |
 | bench, coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 757 of 757 lines, 283 of 283 branches | sign-off bench and coverage steps |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one more proved equivalent), 15 of 20 | sign-off mutant step, runs/mutants.rst |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (two more proved equivalent), 15 of 20; 28 of 30 in the run before, the score following how many proofs end in their minute | sign-off mutant step, runs/mutants.rst |
 | outline | about 2:1 at 53% | core 3076.80 x 1538.46 um, die 3157.44 x 1621.62 um (5.12 mm2), 53% routed with macros | runs/rtl_freeze.rst |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets; sign-off DRC 0 errors (density not checked) | runs/backend_final_eco.rst, sign-off DRC step |
-| electrical | Liberty and SDC slew, capacitance, fanout 8; a buffer at each port | pass: no pin over, worst macro output 52.71 fF of 64 at slow, every switching port buffered | sign-off electrical step |
-| insertion delay | at most 3.0 ns | 2.964 ns slow, 1.884 typical, 1.273 fast | `make backend-checks` on the final ECO stage's corner parasitics |
-| skew | at most 0.6 ns over every clk_core sink | 0.578 ns slow, 0.388 typical, 0.288 fast | as above |
-| flop spread | 0.3 ns budget of the plan | 0.521 ns slow, 0.344 typical, 0.254 fast (open) | as above |
-| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast (doc/plan.rst, Macro input hold) | 38 of 44 pins in the window at slow (0.242 to 0.424 ns), all positive at typical and fast (open) | as above |
-| port skew | 0.5 ns with macros | 0.264 ns at slow, met at every corner | sign-off clocks step |
-| clock-pin slew | 150 ps at typical | 113.05 ps worst, 0 of 8,191 pins over | sign-off clocks step |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets; sign-off DRC 0 errors (density not checked) | runs/backend_clock_eco.rst, sign-off DRC step |
+| electrical | Liberty and SDC slew, capacitance, fanout 8; a buffer at each port | pass: no pin over, worst macro output 52.7 fF of 64 at slow, every switching port buffered | sign-off electrical step |
+| insertion delay | at most 3.0 ns | 2.908 ns slow, 1.865 typical, 1.288 fast | `make backend-checks` on the clock balance stage's corner parasitics |
+| skew | at most 0.6 ns over every clk_core sink | 0.530 ns slow, 0.370 typical, 0.291 fast | as above |
+| flop spread | 0.3 ns budget of the plan | 0.286 ns slow, 0.216 typical, 0.215 fast | as above |
+| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast (doc/plan.rst, Macro input hold) | 44 of 44 pins in the window at slow (0.261 to 0.350 ns), 0.146 to 0.256 ns at typical, 0.081 to 0.214 ns at fast | as above |
+| port skew | 0.5 ns with macros | 0.183 ns at slow, met at every corner | sign-off clocks step |
+| clock-pin slew | 150 ps at typical | 112.58 ps worst, 0 of 8,191 pins over | sign-off clocks step |
 | clock gating | at least 95% of flops behind gates | 99.72% (8,168 of 8,191) | `make backend-checks` |
-| hold buffer area | under 10% of cell area | 3.15% (1,806 cells, 29,491 um2 of 936,109) | as above |
+| hold buffer area | under 10% of cell area | 3.15% (1,806 cells, 29,491 um2 of 937,007) | as above |
 | TopMetal2 spacing | 5 um beside a line over 5 um wide | 0 pairs closer | as above |
-| idle power | standard cells at most 15% of full load | 4.71% (2.144 of 45.544 mW) | `make power-budgets`, `make power-reports`, typical SPEF, typical corner, clocks propagated |
-| partial-load power | at most 55% of full load with macros | 31.04% (18.216 of 58.692 mW) | as above |
-| IR drop | 2% of the supply per rail at 1.25 times full-load power (1.6% at full load) | 0.293% VDD, 0.248% VSS at 58.692 mW (0.367% and 0.310% at 1.25 times); sign-off IR step 0.259% at its own 50.775 mW | `make ir-reports`, sign-off IR step |
+| idle power | standard cells at most 15% of full load | 4.95% (2.264 of 45.756 mW) | `make power-budgets`, `make power-reports`, typical SPEF, typical corner, clocks propagated |
+| partial-load power | at most 55% of full load with macros | 31.02% (18.274 of 58.904 mW) | as above |
+| IR drop | 2% of the supply per rail at 1.25 times full-load power (1.6% at full load) | 0.294% VDD, 0.249% VSS at 58.904 mW (0.368% and 0.311% at 1.25 times); sign-off IR step 0.260% at its own 50.926 mW | `make ir-reports`, sign-off IR step |
 | grid current density | DC limits of the kit's technology LEF | pass, worst 22.1% of its limit (a Metal1 cell pin shape), TopMetal2 2.9% | `make current-density` on the sign-off grid currents |
 | scan shift | every chain shifts, no macro enabled | 9 chains pass on the final netlist | `make scan-sim` |
 | memory BIST | both sets from the AHB registers | passes on the final netlist, done 89.7 us after the start, BIST_FAIL 0 | `make bist-gatesim` |
-| Liberty views | within 10 ps of flat timing | setup, hold and latency within 0.01 ps, clock to output within 0.6 ps at each corner | `make views`, `make views-check` |
+| Liberty views | within 10 ps of flat timing | setup, hold and latency within 0.01 ps, clock to output within 0.58 ps at each corner | `make views`, `make views-check` |
 | four-state | no control output unknown after reset | passes on RTL and on the final netlist | `make four-state` |
 
 ## Use
@@ -56,7 +56,7 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mut
 | `make ci-flow` | the placement flow with its CI checks |
 | `make bench` | the testbench on the RTL through sign-off |
 | `make model` | the two Murphi protocol models (outside CI, needs Debian's rumur) |
-| `make scan`, `make cts`, `make route`, `make eco`, `make close`, `make gds` | the back end under build/backend/: scan chains, clock tree, routing, the post-route repair stage, the closure stage on corner parasitics (runs/backend_close.rst) with the final ECO stage after it (runs/backend_final_eco.rst), and the GDS |
+| `make scan`, `make cts`, `make route`, `make eco`, `make close`, `make gds` | the back end under build/backend/: scan chains, clock tree, routing, the post-route repair stage, the closure stage on corner parasitics (runs/backend_close.rst) with the final ECO stage (runs/backend_final_eco.rst) and the clock balance stage (runs/backend_clock_eco.rst) after it, and the GDS |
 | `make views`, `make release-views` | the hand-off views under build/backend/views/: GDS, abstract LEF, netlist, Liberty and SPEF for slow, typical and fast, and the SDC of each mode; then the copy of the LEF, Liberty and SDC views under views/ |
 | `make four-state`, `make scan-sim`, `make power-budgets`, `make backend-checks` | the project's own checks |
 | `make power-reports`, `make ir-reports`, `make current-density` | power by group and unit and static IR drop with a drop map for the idle, partial and full-load runs (after `make power-budgets`), and the grid's DC current density against the kit's technology LEF (after the sign-off run) |
@@ -90,9 +90,9 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 The RTL is frozen at commit 33b4859 (runs/rtl_freeze.rst). The design is flat, so flat timing across a hierarchy does not apply. Open items stand in signoff/pending with their figures, and the project's own rows there carry keys without a colon.
 
-- Clock tree, own check: the skew over every `clk_core` sink and the insertion delay are inside their caps at every corner, but the flops' spread is 0.521 ns at slow and 0.344 ns at typical against the plan's 0.3 ns budget, and 6 of 44 macro clock pins lie outside the 0.25 to 0.35 ns lead window at slow (0.424 ns on set 0 coarse port A, 0.242 ns on set 1 depth port A). The readout leaves, 1.2 mm from their gate's tree, set the late end (runs/backend_final_eco.rst).
+- Clock tree, own check: passes at every corner since the clock balance stage (runs/backend_clock_eco.rst); the flops' spread at slow is 0.286 ns of the 0.3 ns budget, so a later change to the tree has 14 ps of room there.
 - The cause of the long nets and far leaves lies before routing: the platform's layer values under-state Metal5 capacitance about threefold here, so placement, the clock tree and the repairs before routing saw those nets at a third of their load (runs/backend_close.rst).
-- The repair and closure stages divide the fast scale factors by the slow ones, as if `adjust_rc` compounded, which it does not, so their fast parasitics were about 12% low. The final ECO stage writes its fast SPEF with the right factors, and the sign-off extracts its own; the earlier stages keep the old procedure so that their results stay reproducible (runs/backend_final_eco.rst).
+- The repair and closure stages divide the fast scale factors by the slow ones, as if `adjust_rc` compounded, which it does not, so their fast parasitics were about 12% low. The final ECO stage and the clock balance stage write their fast SPEF with the right factors, and the sign-off extracts its own; the earlier stages keep the old procedure so that their results stay reproducible (runs/backend_final_eco.rst).
 - The slow and fast SPEF views scale the kit's single nominal extraction (its rules file has no corners), so they are estimates.
 - The sign-off `power_mw` averages the whole bench run and is lower than the project's full-load figure, which averages four lines at the display's line rate; runs/power_ir.rst takes the difference apart.
-- The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by `make release-views` and compared by the sign-off's rebuilt check, which passed in its own run after the full run; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 has not been made.
+- The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by `make release-views` and compared by the sign-off's rebuilt check, which passed (7 of 7) in the recorded run on the final layout; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 has not been made.
