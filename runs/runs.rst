@@ -131,11 +131,11 @@ without the macros.
      - backend_final_eco.rst, signoff_final.rst, signoff_paths.rst, power_ir.rst
    * - clock balance stage, three rounds, and sign-off run
      - 33b4859
-     - final, streamed, full sign-off run
-     - +0.147 (back end)
+     - final, streamed, full sign-off run, SIGNOFF PASS, every own check passing
+     - +0.173 (sign-off timing step)
      - 0.000
-     - +0.040 at fast
+     - +0.025 at fast
      - 0
-     - 0 router violations, 0 antenna nets
+     - 0 router violations, 0 antenna nets, 0 DRC errors
      - 937,007 standard cells (hold-area check)
      - backend_clock_eco.rst, signoff_final.rst, signoff_paths.rst, power_ir.rst
