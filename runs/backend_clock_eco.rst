@@ -99,4 +99,10 @@ The figures below are from ``make close``, whose third round writes the final da
 
 The flops at slow now arrive between 2.621 ns (readout skid and span queue entries) and 2.908 ns (set 0 coarse port A, its south leaf on the branch buffer that the split left). The earliest sink is a macro clock pin of set 1 depth port B at 2.378 ns. The pads add 131 ``sg13g2_buf_2`` cells to the clock tree (34 ahead of gates, 96 ahead of leaves, one ahead of a macro clock path), and the cell area grew by 898 um2. Setup at slow in the stage's timer went from +0.085 to +0.147 ns.
 
-The same stage runs in the build of a clean checkout, which had reproduced the scan, clock tree, routed, repaired and closed databases bit for bit at the time of writing; its later stages were still running.
+The build of a clean checkout whose folder began empty reproduced the scan, clock tree, routed, repaired, closed and final ECO databases and this stage's final database bit for bit (equal SHA-256); runs/signoff_final.rst gives its details.
+
+Fanout in the stage's timer
+---------------------------
+
+Each round's summary line in build/backend/logs/clock_eco_N.log, and the same line of the closure and final ECO stages, counts 13 pins over the fanout limit of 8, before and after the stage, while the sign-off electrical step reports a fanout of at most 7 (``close_buffer_125191/X`` and ``close_buffer_225192/X``). The stage's timer counts the antenna diodes that routing put on a net as loads, and the sign-off's count leaves them out. In the final database, read with OpenROAD, 353 signal nets carry 765 ``sg13g2_antennanp`` diodes, up to 30 on one net. The six worst pins of the stage's list have 3 to 7 loads beside 8 to 30 diodes each (``close_buffer_125191/X``: 7 scan flops and 30 diodes); the other seven pins of the list were not looked up one by one. The diodes' input capacitance is in the capacitance and slew figures of both timers, and those pass.
+

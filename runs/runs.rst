@@ -139,3 +139,13 @@ without the macros.
      - 0 router violations, 0 antenna nets, 0 DRC errors
      - 937,007 standard cells (hold-area check)
      - backend_clock_eco.rst, signoff_final.rst, signoff_paths.rst, power_ir.rst
+   * - release 1.0 at 953fb1f: ``make signoff``, then ``signoff run --release`` in a clean checkout
+     - 33b4859
+     - final, SIGNOFF PASS in both runs (31 passed in the release run), every own check passing
+     - +0.173 (sign-off timing step)
+     - 0.000
+     - +0.025 at fast
+     - 0
+     - 0 router violations, 0 DRC errors (extra rules in the run of ``make signoff`` only)
+     - 937,007 standard cells (hold-area check)
+     - release_1.0.rst

@@ -4,11 +4,11 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. Release 1.0 has not been made: `make signoff` has not yet been run to its end from a clean checkout, nor `signoff run --release`.
+The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. **Release 1.0 is commit 953fb1f.** In a clean checkout of that commit, `make signoff` ended with exit status 0 and then `signoff run signoff/hilsa_zb.toml --release -j 8` ended **SIGNOFF PASS** with 31 checks passed, the lock included, every figure equal to runs/signoff.csv (runs/release_1.0.rst, which also says how that checkout's build folder was filled and what the release run left out: the kit's extra DRC rules, which the run of `make signoff` just before it passed on the same GDS).
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it at commit 73e54c0, clock balance stage included (`make close`, `make gds`, then `make backend-checks`, `make power-budgets`, `make power-reports`, `make ir-reports` and the other own checks), and from `signoff run signoff/hilsa_zb.toml -j 8 --record --out build/signoff/final2` on that layout (runs/signoff_final.rst, runs/backend_clock_eco.rst, runs/power_ir.rst, runs/signoff_paths.rst).
+Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it at commit 73e54c0, clock balance stage included (`make close`, `make gds`, then `make backend-checks`, `make power-budgets`, `make power-reports`, `make ir-reports` and the other own checks), and from `signoff run signoff/hilsa_zb.toml -j 8 --record --out build/signoff/final2` on that layout (runs/signoff_final.rst, runs/backend_clock_eco.rst, runs/power_ir.rst, runs/signoff_paths.rst). The release runs at commit 953fb1f, `make signoff` and `signoff run signoff/hilsa_zb.toml --release -j 8` in a clean checkout, measured the same figures (runs/release_1.0.rst); the mutant rows there read 28 of 30 and 15 of 20.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,6 +41,7 @@ Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and
 | memory BIST | both sets from the AHB registers | passes on the final netlist, done 89.7 us after the start, BIST_FAIL 0 | `make bist-gatesim` |
 | Liberty views | within 10 ps of flat timing | setup, hold and latency within 0.01 ps, clock to output within 0.58 ps at each corner | `make views`, `make views-check` |
 | four-state | no control output unknown after reset | passes on RTL and on the final netlist | `make four-state` |
+| release | `make signoff` and `signoff run --release` from a clean checkout, SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included), at commit 953fb1f | `signoff run signoff/hilsa_zb.toml --release -j 8`, runs/release_1.0.rst |
 
 ## Use
 
@@ -95,4 +96,4 @@ The RTL is frozen at commit 33b4859 (runs/rtl_freeze.rst). The design is flat, s
 - The repair and closure stages divide the fast scale factors by the slow ones, as if `adjust_rc` compounded, which it does not, so their fast parasitics were about 12% low. The final ECO stage and the clock balance stage write their fast SPEF with the right factors, and the sign-off extracts its own; the earlier stages keep the old procedure so that their results stay reproducible (runs/backend_final_eco.rst).
 - The slow and fast SPEF views scale the kit's single nominal extraction (its rules file has no corners), so they are estimates.
 - The sign-off `power_mw` averages the whole bench run and is lower than the project's full-load figure, which averages four lines at the display's line rate; runs/power_ir.rst takes the difference apart.
-- The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by `make release-views` and compared by the sign-off's rebuilt check, which passed (7 of 7) in the recorded run on the final layout; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 has not been made.
+- The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by `make release-views` and compared by the sign-off's rebuilt check, which passed (7 of 7) in the recorded run on the final layout; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 (commit 953fb1f) carries these views; runs/release_1.0.rst records its runs.
