@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 # parallel runs one such proof missed its minute in CI trials, so CI runs six
 FUNCTION_CORES ?= 6
 
-.PHONY: all ci function-check mutants-check bench signoff own-checks clean
+.PHONY: all ci function-check mutants-check bench signoff own-checks stage-hashes clean
 
 all: gds bench
 
@@ -17,6 +17,7 @@ all: gds bench
 -include scripts/power/reports.mk
 -include scripts/ir/ir.mk
 -include scripts/bist/bist.mk
+-include scripts/random_start/random_start.mk
 -include scripts/views/views.mk
 
 # test command of the repository, run by CI
@@ -33,7 +34,7 @@ bench:
 # reports take the activity of the budget check, and the current density the sign-off's grid
 # currents, so the order matters; -k runs every check past a miss
 OWN_CHECKS := backend-checks four-state scan-sim power-budgets power-reports ir-reports current-density \
-  bist-gatesim views-check
+  bist-gatesim views-check random-start
 
 signoff: gds
 	$(MAKE) views
@@ -44,6 +45,10 @@ signoff: gds
 own-checks: gds
 	$(MAKE) views
 	$(MAKE) -k $(OWN_CHECKS)
+
+# stage databases and the GDS against release 1.0's
+stage-hashes:
+	python3 scripts/stage_hashes.py runs/release_1.0_stages.sha256 --show build/backend/hilsa_zb.gds
 
 clean:
 	rm -rf build/flow build/signoff build/model build/tb

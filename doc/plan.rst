@@ -263,7 +263,7 @@ The macro sizes come from the SRAM datasheets of the three macros (the Area line
      - 14
      - 1.575
 
-The core is sized at 53% utilization, counting standard cells and macros over the core area. The floorplan stage measures the synthesized netlist and adds the scan, tree and repair share before it sizes the core. For the frozen RTL the synthesized cells take 663,787 um2 (8,191 flops) and 939,218 um2 with scan and repair, so the core is (1.575 + 0.939) / 0.53 = 4.74 mm2. The fixed outline is below.
+The core is sized at 53% utilization, counting standard cells and macros over the core area. For the frozen RTL the synthesized cells take 663,787 um2 (8,191 flops). Each flop grows to its scan twin, and the clock tree and timing repair add a fifth to the cells, which gives 939,218 um2, so the core is (1.575 + 0.939) / 0.53 = 4.74 mm2. At a height of half the width, the square root of half that area, 1540.1 um, rounds to 407 rows of 3.78 um, and twice the height rounds to 6,410 sites of 0.48 um. The fixed outline is below.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -281,7 +281,7 @@ The core is sized at 53% utilization, counting standard cells and macros over th
      - 1621.62
      - 5,120,168
 
-The die adds a margin of about 40 um on every side for the supply rails. The core is 2.00:1 and holds the cells and macros at 53.1%. The floorplan stage derives the outline from the synthesized netlist, so it stays fixed while the RTL is frozen.
+The die adds a margin of 40.32 um on the west and east and 41.58 um on the south and north for the supply rails, which keeps the rows and tracks on the die's grid. The core is 2.00:1 and holds the cells and macros at 53.1%. The floorplan stage writes the outline as these numbers, 6,410 sites by 407 rows inside those margins, so a change of synthesis cannot move it.
 
 From south to north the core holds the set 1 color and coarse strip (191.34 um), channel S1 (80 um), the set 1 depth strip (219.77 um), the central channel, the set 0 depth strip, channel N0 (80 um) and the set 0 color and coarse strip. The central channel takes the rest of the height, 555.13 um at the fixed outline. The depth strips face the central channel because the lanes of both sets share x positions there. The color and coarse strips face their own channels, which hold their port and capture flops. Set 0 macros are placed in R0 with pins south and set 1 macros in MX with pins north.
 

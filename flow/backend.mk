@@ -24,6 +24,11 @@ eco: $(BACKEND_DIR)/repaired.odb
 close: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/hilsa_zb.gds
 
+# procedure files by purpose, each sourced by the stages that call it
+DB_PROCS := flow/db_procs.tcl
+TIMING_PROCS := flow/timing_procs.tcl
+STAGE_PROCS := flow/db_procs.tcl flow/timing_procs.tcl flow/parasitics_procs.tcl flow/clock_procs.tcl flow/eco_procs.tcl
+
 # a stage runs again only when the content of its inputs changes
 define backend_checksums
 $(BACKEND_DIR)/$(1).sha: $(2) FORCE
@@ -47,13 +52,14 @@ $(call backend_stage,flow/timing.tcl,$(2)_timing_bist,DB=$(1) STAGE=$(2) MODE=bi
 endef
 
 # scan chains
-$(eval $(call backend_checksums,scan,$(PLACED_DB) flow/scan.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,scan,$(PLACED_DB) flow/scan.tcl flow/kit.tcl $(DB_PROCS) $(MODE_SDC)))
 $(BACKEND_DIR)/scan.odb: $(BACKEND_DIR)/scan.sha
 	$(call backend_stage,flow/scan.tcl,scan,PLACED_DB=$(PLACED_DB))
 	$(call backend_timing,$@,scan)
 
 # clock tree, then hold in the test modes
-$(eval $(call backend_checksums,cts,$(BACKEND_DIR)/scan.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,cts,$(BACKEND_DIR)/scan.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl $(DB_PROCS) $(TIMING_PROCS) \
+  flow/clock_procs.tcl $(MODE_SDC)))
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.sha
 	$(call backend_stage,flow/cts.tcl,cts)
 	$(call backend_stage,flow/hold.tcl,cts_hold_bist,MODE=bist DB_IN=$(BACKEND_DIR)/cts_func.odb DB_OUT=$(BACKEND_DIR)/cts_bist.odb)
@@ -67,12 +73,14 @@ $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_timing,$@,route,SPEF_SLOW=$(BACKEND_DIR)/routed.spef SPEF_FAST=$(BACKEND_DIR)/routed.spef)
 
 # repair on the routed database: electrical limits, hold in every mode, antennas
-$(eval $(call backend_checksums,eco,$(BACKEND_DIR)/routed.odb flow/eco.tcl flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,eco,$(BACKEND_DIR)/routed.odb flow/eco.tcl $(DB_PROCS) $(TIMING_PROCS) flow/eco_procs.tcl \
+  flow/kit.tcl $(MODE_SDC)))
 $(BACKEND_DIR)/repaired.odb: $(BACKEND_DIR)/eco.sha
 	$(call backend_stage,flow/eco.tcl,eco,DB_IN=$(BACKEND_DIR)/routed.odb SPEF_IN=$(BACKEND_DIR)/routed.spef DB_OUT=$@ ECO_DIR=$(BACKEND_DIR)/repair)
 
 # closure on corner parasitics: long nets, clock leaves, group balance, macro clock lead, hold
-$(eval $(call backend_checksums,close,$(BACKEND_DIR)/repaired.odb flow/close.tcl flow/extract.tcl flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,close,$(BACKEND_DIR)/repaired.odb flow/close.tcl flow/extract.tcl $(STAGE_PROCS) flow/kit.tcl \
+  $(MODE_SDC)))
 # four rounds, since the routes of one round can break a limit again; each round reads the
 # parasitics of its input, and the first extracts them in a session of its own
 $(BACKEND_DIR)/close_4/closed.odb: $(BACKEND_DIR)/close.sha
@@ -89,7 +97,8 @@ $(BACKEND_DIR)/close_4/closed.odb: $(BACKEND_DIR)/close.sha
 # last repairs on the closed layout: port buffers, pins near their electrical limits, flops
 # on branch nets and far leaves, then pads ahead of early gates in the second round; each
 # later round mends what the routes of the one before left over
-$(eval $(call backend_checksums,final_eco,$(BACKEND_DIR)/close_4/closed.odb flow/final_eco.tcl flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,final_eco,$(BACKEND_DIR)/close_4/closed.odb flow/final_eco.tcl $(STAGE_PROCS) flow/kit.tcl \
+  $(MODE_SDC)))
 $(BACKEND_DIR)/final_eco_3/final.odb: $(BACKEND_DIR)/final_eco.sha
 	$(call backend_stage,flow/final_eco.tcl,final_eco_1,ROUND=1 DB_IN=$(BACKEND_DIR)/close_4/closed.odb \
 	  SPEF_PREFIX=$(BACKEND_DIR)/close_4/after DB_OUT=$(BACKEND_DIR)/final_eco_1/final.odb ECO_DIR=$(BACKEND_DIR)/final_eco_1)
@@ -101,8 +110,8 @@ $(BACKEND_DIR)/final_eco_3/final.odb: $(BACKEND_DIR)/final_eco.sha
 # clock balance on the final layout: far leaves moved near their flops, pads ahead of early
 # gates and leaves, macro lead sized, then hold; the later rounds correct on the extraction
 # of the one before
-$(eval $(call backend_checksums,clock_eco,$(BACKEND_DIR)/final_eco_3/final.odb flow/clock_eco.tcl flow/clock_procs.tcl \
-  flow/eco_procs.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,clock_eco,$(BACKEND_DIR)/final_eco_3/final.odb flow/clock_eco.tcl $(STAGE_PROCS) \
+  flow/kit.tcl $(MODE_SDC)))
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/clock_eco.sha
 	$(call backend_stage,flow/clock_eco.tcl,clock_eco_1,ROUND=1 DB_IN=$(BACKEND_DIR)/final_eco_3/final.odb \
 	  SPEF_PREFIX=$(BACKEND_DIR)/final_eco_3/after DB_OUT=$(BACKEND_DIR)/clock_eco_1/final.odb ECO_DIR=$(BACKEND_DIR)/clock_eco_1)

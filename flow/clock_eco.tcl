@@ -15,8 +15,11 @@
 #     its window,
 # then repairs hold in every mode, routes the changed nets and extracts each corner
 source flow/kit.tcl
-source flow/eco_procs.tcl
+source flow/db_procs.tcl
+source flow/timing_procs.tcl
+source flow/parasitics_procs.tcl
 source flow/clock_procs.tcl
+source flow/eco_procs.tcl
 
 set ::stage clock_eco
 set round $::env(ROUND)
@@ -156,7 +159,7 @@ if {$round == 1} {
       if {[fanout $output] >= 7 || $output eq $input_net} continue
       set gap [distance [center $candidate] $centre]
       if {$gap > 400} continue
-      set estimate [expr {[arrival [output_of $candidate] slow] + 0.12 + 0.0003 * $gap}]
+      set estimate [expr {[clock_arrival_strict [output_of $candidate] slow] + 0.12 + 0.0003 * $gap}]
       if {$estimate > $target + 0.1} continue
       if {$best eq "" || abs($target - $estimate) < [lindex $best 0]} {
         set best [list [expr {abs($target - $estimate)}] $candidate $estimate $gap]
@@ -437,7 +440,7 @@ step_done "leaf pads"
 # differs from its extraction by up to 0.1 ns, so no size is changed on it
 proc lead_of {gate pins corner} {
   set flop_mean [mean [times_of [dict get $::gate_flops $gate] $corner]]
-  set leads [lmap pin $pins {expr {$flop_mean - [arrival $pin $corner]}}]
+  set leads [lmap pin $pins {expr {$flop_mean - [clock_arrival_strict $pin $corner]}}]
   list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
 }
 set tuned 0

@@ -1,4 +1,8 @@
 source flow/kit.tcl
+source flow/db_procs.tcl
+source flow/timing_procs.tcl
+source flow/parasitics_procs.tcl
+source flow/clock_procs.tcl
 source flow/eco_procs.tcl
 
 set ::stage close
@@ -21,83 +25,6 @@ step_done "load"
 # the router's patches and the detailed router then stops on them (DRT-1010)
 set spef_slow $::env(SPEF_PREFIX)_slow.spef
 set spef_fast $::env(SPEF_PREFIX)_fast.spef
-
-proc um {value} {
-  expr {$value / double($::dbu)}
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc loads_of {net} {
-  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
-}
-
-proc sta_pin {iterm} {
-  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc is_gate {inst} {
-  expr {[$inst findITerm GCLK] ne "NULL"}
-}
-
-proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
-
-# new and moved nets take parasitics estimated from their pins until they are routed and
-# extracted; with the routed source a net would keep its old wires
-proc estimate_nets {nets} {
-  est::set_parasitics_src placement
-  foreach net $nets {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-  }
-  est::set_parasitics_src detailed_routing
-}
-
-proc driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# nets of the clock networks, through buffers and gates
-proc clock_nets {} {
-  set nets [dict create]
-  set queue {}
-  foreach port {clk_core hclk} {
-    lappend queue [[$::block findBTerm $port] getNet]
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    dict set nets [$net getName] $net
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[is_gate $inst] || [is_repeater $inst]} {
-        set output [driver_of_inst $inst]
-        if {$output ne "" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
 
 set modes {func bist shift}
 foreach mode $modes {
@@ -210,32 +137,6 @@ dict for {name net} $weak_nets {
 puts "close: [dict size $weak_nets] nets over the limits with margin, $sized drivers sized, $buffered buffered"
 step_done "electrical"
 
-# clock arrival at an iterm in ns, late and rising, by corner
-proc arrival {iterm corner} {
-  set vertex [lindex [[sta_pin $iterm] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} continue
-    set time [expr {[$path arrival] * 1e9}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-proc mean_arrival {iterms corner} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [arrival $iterm $corner]}]
-  }
-  expr {$sum / [llength $iterms]}
-}
-
 # clock leaves
 # a leaf whose flops see more than 0.17 ns of slew at slow, which keeps them within 150 ps
 # at typical (typical slews are 1.2 to 1.6 times faster on these nets), is mended where it
@@ -254,17 +155,6 @@ proc spread {iterms} {
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc middle {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [center [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-}
-
 proc clusters {iterms limit} {
   lassign [spread $iterms] width height
   if {[llength $iterms] < 2 || $width + $height <= $limit} {
@@ -277,18 +167,6 @@ proc clusters {iterms limit} {
     [clusters [lmap entry [lrange $keyed $half end] {lindex $entry 1}] $limit]
 }
 
-proc worst_slew {iterms} {
-  sta::worst_slack_cmd max
-  set worst 0.0
-  foreach iterm $iterms {
-    set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
 proc leaf_nets {} {
   set nets {}
   dict for {name net} [clock_nets] {
@@ -297,8 +175,7 @@ proc leaf_nets {} {
     set flops 0
     set others 0
     foreach iterm [loads_of $net] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] && ![is_gate [$iterm getInst]] && ![$master isBlock]} {
+      if {[is_flop [$iterm getInst]]} {
         incr flops
       } else {
         incr others
@@ -322,22 +199,9 @@ proc load_close_mode {mode spef_slow spef_fast} {
 load_close_mode func $spef_slow $spef_fast
 set leaf_limit 0.17
 
-# a buffer taken out again, its loads back on its input net
-proc remove_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [loads_of $output_net] {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  return $input_net
-}
-
 proc latest {iterms} {
   sta::worst_slack_cmd max
-  tcl::mathfunc::max {*}[lmap iterm $iterms {arrival $iterm slow}]
+  tcl::mathfunc::max {*}[lmap iterm $iterms {clock_arrival $iterm slow}]
 }
 
 # both mends are tried on the timer, and the one that clears the slew with the earlier
@@ -410,7 +274,7 @@ proc gate_flops {net} {
     set inst [$iterm getInst]
     if {[is_gate $inst] || [[$inst getMaster] isBlock]} continue
     if {[is_repeater $inst]} {
-      set output [driver_of_inst $inst]
+      set output [output_of $inst]
       if {$output ne "" && [$output getNet] ne "NULL"} {
         lappend flops {*}[gate_flops [$output getNet]]
       }
@@ -453,7 +317,7 @@ proc clk_core_sinks {} {
       if {[is_gate $inst]} {
         lappend queue [[$inst findITerm GCLK] getNet]
       } elseif {[is_repeater $inst]} {
-        set output [driver_of_inst $inst]
+        set output [output_of $inst]
         if {$output ne "" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }
@@ -469,7 +333,7 @@ proc sink_times {sinks} {
   sta::worst_slack_cmd max
   set times {}
   foreach iterm $sinks {
-    lappend times [list [arrival $iterm slow] $iterm]
+    lappend times [list [clock_arrival $iterm slow] $iterm]
   }
   lsort -real -index 0 $times
 }
@@ -535,7 +399,7 @@ set macro_count 0
 foreach inst [$::block getInsts] {
   if {$round > 1} break
   if {![string match clk_macro_* [$inst getName]]} continue
-  set macro_net [[driver_of_inst $inst] getNet]
+  set macro_net [[output_of $inst] getNet]
   set macro_pins [loads_of $macro_net]
   set gate [gate_above [[$inst findITerm A] getNet]]
   if {$gate eq ""} {
@@ -599,7 +463,7 @@ route_antennas
 place_fill
 
 write_layout $db_out $close_dir
-extract_corners $close_dir/after
+extract_corners_fast_by_ratio $close_dir/after
 file copy -force $close_dir/after_typ.spef $close_dir/hilsa_zb.spef
 step_done "write and extract"
 

@@ -1,4 +1,7 @@
 source flow/kit.tcl
+source flow/db_procs.tcl
+source flow/timing_procs.tcl
+source flow/clock_procs.tcl
 
 read_db build/backend/scan.odb
 read_constraints constraints/hilsa_zb_func.sdc
@@ -6,32 +9,6 @@ read_constraints constraints/hilsa_zb_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc is_gate {inst} {
-  expr {[$inst findITerm GCLK] ne "NULL"}
-}
-
-proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
 
 # sinks of a clock net
 # buffers are walked through; flop and macro clock pins and clock gates end the walk
@@ -351,37 +328,6 @@ set ::clock_tree_built 1
 read_constraints constraints/hilsa_zb_func.sdc
 estimate_parasitics -placement
 
-# late clock arrival at an iterm in ns, by corner
-proc arrival {iterm corner} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} continue
-    set time [expr {[$path arrival] * 1e9}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-proc mean_arrival {iterms corner} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [arrival $iterm $corner]}]
-  }
-  expr {$sum / [llength $iterms]}
-}
-
-proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc flop_sinks {net} {
   set flops {}
   foreach sink [clock_sinks $net] {
@@ -391,10 +337,6 @@ proc flop_sinks {net} {
     }
   }
   return $flops
-}
-
-proc um {location} {
-  lmap value $location {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}
 }
 
 # delay cells by their rough delay at slow in ns
@@ -417,8 +359,8 @@ proc add_delay {cell net loads} {
   set name clk_delay_$added_count
   incr added_count
   # beside its loads, so that the strong driver keeps the long wire
-  set location [um [centroid $loads]]
-  set arguments [list -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+  set location [point_um [centroid $loads]]
+  set arguments [list -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [lmap iterm $loads {sta_pin_matched $iterm}] \
     -buffer_name $name -net_name ${name}_net -location $location]
   if {[catch {insert_buffer {*}$arguments} inst]} {
     # the estimates go stale after edits made through the database
@@ -429,14 +371,14 @@ proc add_delay {cell net loads} {
 }
 
 proc lead {flops macro_iterms corner} {
-  expr {[mean_arrival $flops $corner] - [mean_arrival $macro_iterms $corner]}
+  expr {[mean_arrival $flops $corner sta_pin_matched] - [mean_arrival $macro_iterms $corner sta_pin_matched]}
 }
 
 # fanout
 # the kit's fanout limit of 8 binds the clock nets too, and the tree builder can leave a
 # top buffer with more, so such a net gets a level of buffers over its loads cut by x
 proc split_fanout {net} {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads [loads_of $net]
   if {[llength $loads] <= 8} {
     return 0
   }
@@ -448,8 +390,8 @@ proc split_fanout {net} {
     if {![llength $part]} continue
     set name clk_fanout_$::fanout_count
     incr ::fanout_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins [lmap iterm $part {sta_pin $iterm}] \
-      -buffer_name $name -net_name ${name}_net -location [um [centroid $part]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins [lmap iterm $part {sta_pin_matched $iterm}] \
+      -buffer_name $name -net_name ${name}_net -location [point_um [centroid $part]]
   }
   expr {1 + [split_fanout $net]}
 }
@@ -551,7 +493,7 @@ proc group_report {port groups} {
   foreach gate $groups {
     set flops [group_flops $port $gate]
     if {![llength $flops]} continue
-    set times [lmap flop $flops {arrival $flop slow}]
+    set times [lmap flop $flops {clock_arrival $flop slow sta_pin_matched}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $gate [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $flops]]
   }
@@ -592,8 +534,7 @@ foreach port {clk_core hclk} {
       set driver [driver_of $net]
       if {$driver eq "" || ![string match clk_core_h* [[$driver getInst] getName]]} break
       set parent [[[$driver getInst] findITerm A] getNet]
-      set loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-      if {$loads >= 8} break
+      if {[load_count $parent] >= 8} break
       $clock_input disconnect
       $clock_input connect $parent
       if {[llength [$net getITerms]] == 1} {

@@ -1,4 +1,6 @@
 source flow/kit.tcl
+source flow/db_procs.tcl
+source flow/timing_procs.tcl
 source flow/eco_procs.tcl
 
 set ::stage eco

@@ -1,6 +1,5 @@
-# procedures of the post-route stages, which edit a routed database and route the
-# changed nets again; ::stage names the stage in messages, ::block and ::report_dir
-# are set by the stage
+# edits of a routed database and the incremental route of the changed nets; ::stage names
+# the stage in messages, and ::block and ::report_dir are set by the stage
 
 # step times
 set ::step_start [clock seconds]
@@ -96,10 +95,6 @@ proc load_mode {mode spef_slow spef_fast {estimate_changed 1}} {
   }
 }
 
-proc nanoseconds {seconds} {
-  format %.3f [expr {$seconds * 1e9}]
-}
-
 # setup and hold at each corner, then the electrical violations
 proc mode_summary {tag mode} {
   set times {}
@@ -112,6 +107,7 @@ proc mode_summary {tag mode} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set counts [dict create slew 0 capacitance 0 fanout 0]
   set section ""
+  set fanout_pins {}
   set channel [open $report]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
@@ -121,12 +117,56 @@ proc mode_summary {tag mode} {
       if {$section eq ""} {
         error "$::stage: $report has a violation outside any section"
       }
-      dict incr counts $section
+      if {$section ne "fanout"} {
+        dict incr counts $section
+      } elseif {[regexp {^(\S+)\s+([0-9.]+)\s} $line -> name limit]} {
+        lappend fanout_pins $name $limit
+      } else {
+        error "$::stage: $report has a fanout line that does not parse: $line"
+      }
     }
   }
   close $channel
+  dict set counts fanout [fanout_over $fanout_pins]
   return [format "setup %s / %s ns, hold %s / %s ns (slow / fast), slew %d, cap %d, fanout %d" {*}$times \
     [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+}
+
+# the timer counts the antenna diodes on a net as loads and the sign-off does not, so a pin
+# that the timer reports over its fanout limit counts only with more loads than the limit
+# besides its diodes, output ports included
+proc fanout_over {pins} {
+  if {![llength $pins]} {
+    return 0
+  }
+  set limits [dict create]
+  foreach {name limit} $pins {
+    dict set limits $name $limit
+  }
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+      if {[dict exists $limits $name]} {
+        dict set nets $name [$iterm getNet]
+      }
+    }
+  }
+  set over 0
+  dict for {name limit} $limits {
+    if {[dict exists $nets $name]} {
+      set net [dict get $nets $name]
+    } elseif {[set port [$::block findBTerm $name]] ne "NULL"} {
+      set net [$port getNet]
+    } else {
+      error "$::stage: pin $name of the fanout report not found"
+    }
+    set ports [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]]
+    if {[fanout $net] + $ports > $limit} {
+      incr over
+    }
+  }
+  return $over
 }
 
 # hold endpoints that repair_timing leaves
@@ -247,21 +287,4 @@ proc write_layout {db_out views_dir} {
   write_def $views_dir/hilsa_zb.def
   write_verilog $views_dir/hilsa_zb.v
   write_verilog -include_pwr_gnd $views_dir/hilsa_zb_power.v
-}
-
-# parasitics by corner
-# the kit's calibrated rules give nominal values; slow and fast are scaled by the spread of
-# its max and min rule sets about their nominal, as for the hand-off views
-proc extract_corners {prefix} {
-  set factors {slow {1.035 1.107 1.141} fast {0.965 0.886 0.864}}
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef ${prefix}_typ.spef
-  lassign [dict get $factors slow] slow_res slow_cc slow_gndc
-  adjust_rc -res_factor $slow_res -cc_factor $slow_cc -gndc_factor $slow_gndc
-  write_spef ${prefix}_slow.spef
-  lassign [dict get $factors fast] fast_res fast_cc fast_gndc
-  adjust_rc -res_factor [expr {$fast_res / $slow_res}] -cc_factor [expr {$fast_cc / $slow_cc}] \
-    -gndc_factor [expr {$fast_gndc / $slow_gndc}]
-  write_spef ${prefix}_fast.spef
 }

@@ -1,5 +1,5 @@
-source flow/eco_procs.tcl
+source flow/parasitics_procs.tcl
 
 set_thread_count 8
 read_db $::env(DB)
-extract_corners $::env(SPEF_PREFIX)
+extract_corners_fast_by_ratio $::env(SPEF_PREFIX)

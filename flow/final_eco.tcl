@@ -1,4 +1,8 @@
 source flow/kit.tcl
+source flow/db_procs.tcl
+source flow/timing_procs.tcl
+source flow/parasitics_procs.tcl
+source flow/clock_procs.tcl
 source flow/eco_procs.tcl
 
 set ::stage final_eco
@@ -18,144 +22,8 @@ record_layout
 set ::movable [dict create]
 step_done "load"
 
-# parasitics by corner
-# adjust_rc scales the nominal extraction, not the last scaled one, so fast takes its own
-# factors here; the repair and closure stages divide them by the slow ones, which left their
-# fast parasitics at about 0.76 of nominal capacitance instead of 0.87
-proc extract_corners {prefix} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef ${prefix}_typ.spef
-  adjust_rc -res_factor 1.035 -cc_factor 1.107 -gndc_factor 1.141
-  write_spef ${prefix}_slow.spef
-  adjust_rc -res_factor 0.965 -cc_factor 0.886 -gndc_factor 0.864
-  write_spef ${prefix}_fast.spef
-}
-
 set spef_slow $::env(SPEF_PREFIX)_slow.spef
 set spef_fast $::env(SPEF_PREFIX)_fast.spef
-
-proc um {value} {
-  expr {$value / double($::dbu)}
-}
-
-proc dbu {value} {
-  expr {round($value * $::dbu)}
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc loads_of {net} {
-  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
-}
-
-proc sta_pin {iterm} {
-  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc is_gate {inst} {
-  expr {[$inst findITerm GCLK] ne "NULL"}
-}
-
-proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
-
-proc is_diode {inst} {
-  string match sg13g2_antenna* [[$inst getMaster] getName]
-}
-
-# the tree builder's dummy loads have no net on their output
-proc is_dummy {inst} {
-  set output [output_of $inst]
-  expr {[is_repeater $inst] && ($output eq "" || [$output getNet] eq "NULL")}
-}
-
-proc is_flop {inst} {
-  set master [$inst getMaster]
-  expr {[$master isSequential] && ![is_gate $inst] && ![$master isBlock]}
-}
-
-proc estimate_nets {nets} {
-  est::set_parasitics_src placement
-  foreach net $nets {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-  }
-  est::set_parasitics_src detailed_routing
-}
-
-proc middle {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [center [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-}
-
-proc distance {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  expr {abs($x1 - $x0) + abs($y1 - $y0)}
-}
-
-proc worst_slew {iterms} {
-  sta::worst_slack_cmd max
-  set worst 0.0
-  foreach iterm $iterms {
-    set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-proc clock_nets {} {
-  set nets [dict create]
-  set queue {}
-  foreach port {clk_core hclk} {
-    lappend queue [[$::block findBTerm $port] getNet]
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    dict set nets [$net getName] $net
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[is_gate $inst] || [is_repeater $inst]} {
-        set output [output_of $inst]
-        if {$output ne "" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
 
 # loads of a clock net by kind
 proc clock_loads {net} {
@@ -175,24 +43,6 @@ proc clock_loads {net} {
     }
   }
   return $kinds
-}
-
-proc remove_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [loads_of $output_net] {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  return $input_net
-}
-
-proc move_inst {inst location} {
-  lassign $location x y
-  $inst setLocation [dbu $x] [dbu $y]
-  dict set ::movable [$inst getName] 1
 }
 
 foreach mode {func bist shift} {
@@ -395,10 +245,6 @@ dict for {name parent} $parents {
 }
 puts "final_eco: $merged split buffers taken out"
 
-proc fanout {net} {
-  llength [loads_of $net]
-}
-
 set reconnected 0
 set own_leaves 0
 set moved 0
@@ -422,7 +268,7 @@ foreach net [dict values [clock_nets]] {
       set best ""
       foreach leaf $leaves {
         set leaf_net [[output_of [$leaf getInst]] getNet]
-        if {[fanout $leaf_net] >= 8} continue
+        if {[load_count $leaf_net] >= 8} continue
         set gap [distance [center [$flop getInst]] [center [$leaf getInst]]]
         if {$best eq "" || $gap < [lindex $best 0]} {
           set best [list $gap $leaf_net]
@@ -505,22 +351,6 @@ step_done "clock leaves"
 # clear of that and the paths from its sinks have room for the delay. this is done in the second round only, on the
 # parasitics of the first round's routes, since the timer cannot see a moved leaf buffer
 # until it is routed
-proc arrival {iterm} {
-  set vertex [lindex [[sta_pin $iterm] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
-    set time [expr {[$path arrival] * 1e9}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  $paths finish
-  return $latest
-}
-
 proc gate_sinks {} {
   set sinks [dict create]
   set queue [list [list [[$::block findBTerm clk_core] getNet] ""]]
@@ -550,7 +380,7 @@ set sinks [gate_sinks]
 set span [dict create]
 set latest 0.0
 dict for {gate iterms} $sinks {
-  set times [lmap iterm $iterms {arrival $iterm}]
+  set times [lmap iterm $iterms {clock_arrival $iterm slow}]
   set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
   if {$gate ne ""} {
     dict set span $gate [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -565,14 +395,7 @@ dict for {gate times} $span {
     incr count -1
   }
   if {!$count} continue
-  set room 10.0
-  foreach iterm [dict get $sinks $gate] {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set room [expr {min($room, [get_property [sta_pin $output] slack_max])}]
-      }
-    }
-  }
+  set room [launch_room [dict get $sinks $gate]]
   if {$room < 0.1 * $count + 0.15} {
     puts [format "final_eco: %s earliest sink %.3f ns, no pad, %.3f ns of setup room" [$gate getName] $time $room]
     continue

@@ -17,38 +17,14 @@ remove_buffers
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 
-# synthesized area
+# core outline
+# fixed at RTL freeze at 6,410 sites by 407 rows, so that a new synthesis cannot move it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-  if {[string match sg13g2_dfrbp* [$master getName]]} {
-    incr flop_count
-  }
-}
-
-# core outline
-# every flop grows to its scan twin, and the clock tree and timing repair add a fifth
-# to the cells, so the core is sized for 53% with both counted
-set db [ord::get_db]
-set plain_flop [$db findMaster sg13g2_dfrbpq_1]
-set scan_flop [$db findMaster sg13g2_sdfrbpq_1]
-set scan_growth [expr {$flop_count * ([$scan_flop getWidth] - [$plain_flop getWidth]) * [$plain_flop getHeight] / double($dbu * $dbu)}]
-set placed_cell_area [expr {($cell_area + $scan_growth) * 1.20}]
-set core_area [expr {($macro_area + $placed_cell_area) / 0.53}]
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
+set core_width [expr {6410 * $site_width}]
+set core_height [expr {407 * $row_height}]
 
 # the margin holds the supply rails, so the rows and tracks stay aligned to the die
 set margin_x 40.32
@@ -60,8 +36,6 @@ set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "floorplan: cells %.0f um2 (%d flops), with scan and repair %.0f um2, macros %.0f um2" \
-  $cell_area $flop_count $placed_cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" \
   $core_width $core_height [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/db_procs.tcl
 
 set placed_db build/flow/5_place.odb
 if {[info exists ::env(PLACED_DB)]} {
@@ -9,15 +10,6 @@ read_constraints constraints/hilsa_zb_func.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc input_of {inst} {
   set clock_input [$inst findITerm CLK]
@@ -62,11 +54,6 @@ proc clock_source {flop} {
     }
   }
   return ""
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # scan flops by clock
@@ -140,7 +127,7 @@ proc linked_groups {flops} {
 proc order_chains {flops chain_count band_height} {
   set groups {}
   foreach group [linked_groups $flops] {
-    lassign [center [lindex $group 0]] x y
+    lassign [center_dbu [lindex $group 0]] x y
     lappend groups [list $x $y $group]
   }
   set groups [lsort -integer -index 0 $groups]

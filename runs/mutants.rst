@@ -58,6 +58,6 @@ The survivors of the last run and the reason that no test at the ports sees them
 
 The power-only survivors are covered by the idle clock assertion in the RTL, which the mutant runs leave out because they run without assertions.
 
-A weakness seen while replaying the mutants by hand: with all-ones or random start states and the RTL assertions compiled in, the BIST enable assertion in ``hilsa_line_buffer.sv`` (line 611) fires at 4 ns, while the core reset is still being synchronized, because its guard is the synchronized reset, whose flop starts at 1. The sign-off runs on RTL start from zeros and the netlist runs carry no assertions, so none of them sees it. The assertion needs a guard that waits for the first reset. It is not changed in this run, since the RTL is frozen and the netlist does not depend on it.
+A weakness seen while replaying the mutants by hand: with all-ones or random start states and the RTL assertions compiled in, the BIST enable assertion in ``hilsa_line_buffer.sv`` fired at 4 ns, while the core reset was still being synchronized, because its guard was the synchronized reset, whose flop starts at 1. The sign-off runs on RTL start from zeros and the netlist runs carry no assertions, so none of them saw it. The assertion now waits for the first reset, and so does the one-hot check of the forwarding select in ``hilsa_fine_walk.sv``, which fired at the same edge once the first had been guarded (the simulator stops at the first failed assertion, so the hand replay never reached it). ``make random-start``, one of the own checks of ``make signoff``, runs the ``reset_core`` and ``bist`` tests of the bench with the assertions compiled in from an all-ones start and from three random starts. On the released RTL four of its eight runs failed at 4 ns, and with both guards all eight pass. Synthesis ignores assertions, and its input after reading the RTL is byte for byte the one of the released RTL, so the netlist and every database are unchanged (runs/release_1.0.1.rst).
 
 Mutant 10 (``u_setup.stage_end_low_q[0]`` stuck at 0) is replaced as proved equivalent only when its proof ends within the tool's minute. On a loaded machine it does not. Before the three checks above this put the all-module score at 25 of 30, one under the bar, as in the sign-off run on the routed layout, in a clean-clone CI trial that ran beside it, and in a run of the same command on the old bench beside place-and-route jobs (``--out build/signoff/mut_base``). With the three checks the bar holds whether the proof ends or not.

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import struct
+import sys
+
+BGNLIB = 0x01
+BGNSTR = 0x05
+
+
+# the stream writer puts the time of writing into every library and structure header, so a
+# GDS is hashed with those dates set to zero
+def gds_without_dates(path):
+    data = bytearray(open(path, "rb").read())
+    offset = 0
+    records = 0
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack(">HB", data[offset:offset + 3])
+        if length < 4 or offset + length > len(data):
+            raise ValueError(f"{path}: record of length {length} at byte {offset}")
+        if kind in (BGNLIB, BGNSTR):
+            if length != 28:
+                raise ValueError(f"{path}: date record of length {length} at byte {offset}")
+            data[offset + 4:offset + 28] = bytes(24)
+            records += 1
+        offset += length
+        if kind == 0x04:
+            break
+    if records == 0:
+        raise ValueError(f"{path}: no BGNLIB or BGNSTR record")
+    return bytes(data)
+
+
+def digest(path):
+    if path.endswith(".gds"):
+        return hashlib.sha256(gds_without_dates(path)).hexdigest()
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference")
+    parser.add_argument("--show", nargs="*", default=[], help="files to hash without a reference")
+    args = parser.parse_args()
+
+    expected = []
+    for number, line in enumerate(open(args.reference), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 2 or len(fields[0]) != 64:
+            print(f"stage-hashes: {args.reference}:{number} does not parse: {line}")
+            print("STAGE-HASHES FAIL")
+            return 1
+        expected.append((fields[1], fields[0]))
+    if not expected:
+        print(f"stage-hashes: {args.reference} lists no database")
+        print("STAGE-HASHES FAIL")
+        return 1
+
+    misses = 0
+    print(f"{'database':40s} {'SHA-256':64s} result")
+    for path, reference in expected:
+        if not os.path.isfile(path):
+            print(f"{path:40s} {'missing':64s} MISS")
+            misses += 1
+            continue
+        value = digest(path)
+        result = "equal" if value == reference else "MISS"
+        misses += value != reference
+        print(f"{path:40s} {value} {result}")
+    for path in args.show:
+        if not os.path.isfile(path):
+            print(f"{path:40s} {'missing':64s} MISS")
+            misses += 1
+            continue
+        print(f"{path:40s} {digest(path)} no reference")
+    print(f"stage-hashes: {misses} of {len(expected) + len(args.show)} missing or different")
+    print("STAGE-HASHES PASS" if misses == 0 else "STAGE-HASHES FAIL")
+    return 0 if misses == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
