@@ -19,9 +19,10 @@ all: gds bench
 -include scripts/bist/bist.mk
 -include scripts/random_start/random_start.mk
 -include scripts/views/views.mk
+-include eco/eco.mk
 
 # test command of the repository, run by CI
-ci: function-check ci-flow
+ci: function-check eco-function-check ci-flow
 
 function-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function

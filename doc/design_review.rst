@@ -129,3 +129,37 @@ Cases worked through that hold as planned are two spans on one word one cycle ap
      - The queue's and the readout's gate enables count only the events that change their state.
      - the idle clock assertion in ``+test=idle``, the power script
      - passed on RTL, commit 5a74067
+
+Selectable depth test
+---------------------
+
+The less-or-equal rule of release 1.1 (:doc:`interface`, Depth test rule, and :doc:`plan`, Selectable depth test) was worked through in the same way against the released specification, RTL, timing and clock-tree records. Cases that hold as planned are two spans on one word in the forwarding window at equal depth, a decal over a runway whose start depth was rounded down, the coarse drop with a stale rewrite and with a same-edge collision under the new rule, depth 0 and masked lanes, ``CTRL`` readback and ``ID``, ``rst_core_n`` alone with the resend inside the clear, ``hresetn`` alone, scan stitching, the gating share, the idle and partial-load power and the hold cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - C1
+     - ``depth_leq`` = 1, background 0x102030, one ``eol`` span over pixels 0 to 7 at depth 0xFFFFFF in red. The coarse entry 0xFFFFFF does not drop the block, every lane ties at 0xFFFFFF and writes red, but readout takes a stored 0xFFFFFF as never written and sends the background. Terrain clamped at far does the same.
+     - medium
+     - 0xFFFFFF stays the never-written marker under both rules: a new depth of 0xFFFFFF never wins, and the pixel is sent as the background. The model follows.
+     - the case ``leq_far`` (its line 0 is this case, with spans clamped past far after it) under both rules in ``+test=hazard``, checked against the model
+     - passed on the patched RTL (eco/rtl.patch)
+   * - C2
+     - Software stops the core in line 9, the swap after line 9 takes the rule (0), software then writes ``CTRL`` = 0x3, and the first line after the restart still renders strict-less, so its runway marking is missing. After a reset or BIST the rule of line 0 depends on whether the write came before the end of the clear, and an unreset core-side copy keeps the value from before ``rst_core_n`` while ``hresetn`` is held.
+     - high
+     - The rule is taken at ``line_start``, the first span's entry into setup, after the span port has opened on an arrived configuration. The copies at the coarse test and the lanes follow line control on every edge, and the core-side bit is reset by ``rst_core_n``.
+     - ``+test=ahb`` (restart after a change while stopped in both directions, a write in mid-line, a sweep of 31 write times across the swap edge in which each line must follow one rule in every pixel), ``+test=random`` (restarts with spans waiting), ``+test=reset_core``, ``+test=reset_both``, ``+test=bist`` (writes during and after the clear), ``+test=reset_ahb``
+     - passed on the patched RTL (eco/rtl.patch)
+   * - C3
+     - Copying the fan-in cones of the changed registers (the lanes' ``history_q[0]`` and ``write_enable``, the coarse test's ``survive`` loads) into the layout replaces about 1,100 to 1,200 released cells, the one-cycle compare-and-forward loop among them, with an unplaced area synthesis, against a patch of 50 to 150 cells.
+     - medium
+     - The layout patch is written at the decision nets: an equality term in each lane and at the drop, one AND-OR term ahead of the ``win`` and ``survive`` loads, and the new flops, about 200 cells. Equivalence with the patched synthesis proves it, and the ECO's goals on cells added, removed and moved are set from the patch's size.
+     - the ECO sign-off's frozen, equivalence and goals checks, and setup at slow on the lane loop against its released slack
+     - open: the layout patch is not built yet

@@ -130,6 +130,29 @@ Each color channel c is computed exactly, clamped, and stored as its integer par
 
 A drawn pixel is written, depth and color together, only when its new depth is strictly less than the stored depth. Every stored depth starts a line at 0xFFFFFF, so a new depth of 0xFFFFFF is never written. A pixel that no span of the line has written is sent as the color in ``BACKGROUND`` at the moment readout of that line starts.
 
+Depth test rule
+~~~~~~~~~~~~~~~
+
+Release 1.1 (``ID`` = 0x485A0101) adds a less-or-equal depth test, so that a coplanar surface drawn later in a line, such as a runway marking over its runway, is visible. ``CTRL`` bit 1, ``depth_leq``, selects the rule, and release 1.0 (``ID`` = 0x485A0100) has no such bit and always behaves as ``depth_leq`` = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Decision
+     - ``depth_leq`` = 0 (release 1.0)
+     - ``depth_leq`` = 1
+   * - pixel write
+     - new depth < stored depth
+     - new depth <= stored depth, and new depth is not 0xFFFFFF
+   * - block drop
+     - nearest depth >= coarse entry
+     - nearest depth > coarse entry
+
+A stored depth of 0xFFFFFF means "never written" under both rules, so such a pixel is sent as the background. The comparison against a word whose write is still in flight uses the same rule as the comparison against a stored word.
+
+The core takes the rule into the line's state at ``line_start``, the edge at which the line's first span enters setup, which is also the edge from which the line's render cycles are counted. Every block and pixel of one line is judged by that line's rule. A write of ``depth_leq`` applies from the first line whose first span enters setup after the configuration carrying it has arrived in the core (see Latency). Under ``depth_leq`` = 1 a block whose nearest depth equals its coarse entry is walked, also when both are 0xFFFFFF, so terrain clamped at far costs walk cycles under that rule.
+
 The tag of a line is the tag of its first span. A later span of the same line whose tag differs is a tag mismatch. It draws nothing and is counted in ``TAG_ERRORS``, but its ``eol`` flag still ends the line. A span with ``eol`` = 1 is the last of its line, and the next accepted span starts a new line. Every accepted ``eol`` span gives exactly one line of 480 words on ``pix_*``, including a hidden, empty, clipped or mismatched ``eol`` span.
 
 Worked example
@@ -250,8 +273,8 @@ Registers
 ========  ====================  ======  ==========  ==============================================
 Offset    Name                  Access  Reset       Fields
 ========  ====================  ======  ==========  ==============================================
-0x000     ``ID``                RO      0x485A0100  identification
-0x004     ``CTRL``              RW      0           [0] run
+0x000     ``ID``                RO      see text    identification: 0x485A0100 in release 1.0, 0x485A0101 in release 1.1
+0x004     ``CTRL``              RW      0           [0] run, [1] ``depth_leq`` (release 1.1)
 0x008     ``BACKGROUND``        RW      0           [23:0] {R, G, B}
 0x00C     ``BIST_CTRL``         WO      reads 0     [0] start, [1] set 0, [2] set 1
 0x010     ``STATUS``            RO      see text    core state, from the snapshot
@@ -269,7 +292,7 @@ Offset    Name                  Access  Reset       Fields
 
 ``CTRL`` and ``BACKGROUND`` live in ``hclk`` and are reset by ``hresetn``. Every other readable field comes from the latest snapshot of the core, is cleared by ``rst_core_n`` and is a few cycles old. Fields of one snapshot are captured at the same ``clk_core`` edge, but two reads may come from different snapshots. Unused bits read 0.
 
-The counters are 32 bits wide and wrap. ``LINES`` counts at each line end and ``LINES_SENT`` at the transfer of word 479. ``LAST_LINE_CYCLES`` and ``MAX_LINE_CYCLES`` hold a 16-bit count in bits 15 to 0 that saturates at 65,535. The render cycles of a line count from the later of two events, the swap that freed its set (or the end of the clear after reset or BIST) and the entry of its first span into setup, to its line end. A block is dropped when the span's nearest depth is greater than or equal to the block's coarse entry, as described in :doc:`plan`.
+The counters are 32 bits wide and wrap. ``LINES`` counts at each line end and ``LINES_SENT`` at the transfer of word 479. ``LAST_LINE_CYCLES`` and ``MAX_LINE_CYCLES`` hold a 16-bit count in bits 15 to 0 that saturates at 65,535. The render cycles of a line count from the later of two events, the swap that freed its set (or the end of the clear after reset or BIST) and the entry of its first span into setup, to its line end. A block is dropped when the span's nearest depth is greater than or equal to the block's coarse entry, or greater than it under ``depth_leq`` = 1, as described in :doc:`plan`.
 
 ``BIST_FAIL`` bits 0 to 6 belong to set 0 and bits 7 to 13 to set 1, each in the order depth0, depth1, depth2, color0, color1, color2, coarse. A write to ``BIST_CTRL`` with bit 0 set requests a start of the selected sets, and a write with bit 0 clear does nothing.
 
@@ -363,3 +386,17 @@ Contention and ordering
      - the span port opens within the latency above
    * - ``span_valid`` and ``pix_ready`` rising at the same edge in an idle block
      - both are served, in any order
+   * - a ``depth_leq`` write in the middle of a line (release 1.1)
+     - the line keeps the rule that it took at its ``line_start``, and the new rule applies from the first line whose first span enters setup after the configuration has arrived
+   * - a ``depth_leq`` write at the swap edge
+     - the swap takes no rule, and the next line takes it at its own ``line_start``: the new rule if the configuration has arrived by then, and the old one otherwise
+   * - a ``depth_leq`` write while the core is stopped
+     - the first line after ``CTRL.run`` is set again uses the new rule, because its first span enters setup only after the span port has opened on an arrived configuration
+   * - a ``depth_leq`` write during the clear after ``rst_core_n`` or after BIST, or after it
+     - the span port opens only once the clear has finished and a configuration has arrived, and line 0 takes the rule at its ``line_start``: the written value if its configuration arrived by then, else the value sent before it
+   * - ``rst_core_n`` alone
+     - the core's copy of ``depth_leq`` and the line's rule return to 0, ``CTRL`` keeps the written value and is sent to the core again, so the first line after the reset uses the written rule
+   * - ``rst_core_n`` with ``hresetn`` held low too
+     - ``CTRL`` returns to 0 with ``depth_leq``, and lines use the strict-less rule until software writes ``CTRL`` again
+   * - ``hresetn`` alone
+     - ``CTRL`` returns to 0 and is sent to the core when the reset ends; a line in progress keeps its rule, the core stops at the next line boundary, and later lines use the strict-less rule

@@ -122,6 +122,11 @@ Decisions in the fine walk model
 * Depth and color are written with the lane mask of the passing pixels, so a lane that loses the compare is never written.
 * The coarse compare uses the captured entry of the edge at which the block left the block generator, and an entry that is rewritten while the block waits is not read again.
 
+The less-or-equal rule of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are not changed for release 1.1. Its rule (:doc:`interface`, Depth test rule) changes the lane compare, the drop decision and the reference, but none of the edges above: reads, the forwarding window, writes, the coarse rewrite and the token move exactly as before, and the choice between macro data and an in-flight result does not depend on the compare. The order, line end and deadlock properties are about that movement alone. The data, coarse and drop properties hold under the new rule for the same reasons as under the old one, because a write still stores a depth no larger than the one it replaces and a block is still dropped only when no pixel of it could be written. Ties between equal depths are already present at the scaled sizes, with the owning span recorded, so a stale forward at equal depth under the strict-less rule is caught there as a wrong owner. The line roles model carries no depths. The rule itself is checked by the testbench against the Python reference model, under both values of ``depth_leq``.
+
 Runs
 ----
 

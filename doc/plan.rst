@@ -374,6 +374,21 @@ The span queue costs about 430 cells an entry. ``SPAN_QUEUE_DEPTH`` was planned 
 4                     30,111
 ====================  ===========
 
+Selectable depth test (release 1.1)
+-----------------------------------
+
+Release 1.1 adds the less-or-equal rule of ``CTRL.depth_leq`` (:doc:`interface`) as a functional ECO on the routed release database. The released compare, forwarding select and drop logic stay as they are, and the new terms sit beside them.
+
+In each lane the 24-bit equality of ``new_depth_q`` against ``current_depth``, the forwarded value that the released compare also takes, feeds one AND-OR term ahead of the existing ``win`` loads::
+
+   win = strict_win | (draw_new_q & rule_leq & depth_equal & (new_depth_q != 24'hFFFFFF))
+
+``strict_win`` is the released ``draw_new_q & (new_depth_q < current_depth)``. The term excludes 0xFFFFFF, so a pixel at far is never written under either rule. The coarse test adds the equality of ``stage_nearest_q[4]`` against ``coarse_q`` at its drop decision, and ``survive`` gains ``| (rule_leq_q & depth_equal)``.
+
+The rule is carried by six flops. ``CTRL`` bit 1 is a flop in ``hclk`` reset by ``hresetn``. The held configuration word of the crossing grows by one bit on the ``hclk`` side (bit 29, above the released fields, so that no released flop moves) and one on the core side, which is reset by ``rst_core_n`` as the run bit is. Line control loads the line's rule at ``line_start``, and the coarse test and the fine walk (one copy shared by the four lanes) each hold a copy that follows line control on every edge of their unit clock. A line's blocks reach the coarse test and the walk only after its ``line_start``, and the copies are one edge behind line control, so every block of a line meets that line's rule. Synthesized module by module, the change adds about 114 cells: about 17 in each lane, 37 in the coarse test, 5 in line control and 2 each in the registers and the crossing.
+
+The equality and the AND-OR term are in the single cycle that ends at e+3, after the forwarding select and in parallel with the strict compare, and the write still follows its read by at most five cycles. On the synthesized netlists without wires the lane loop kept its slack (4.05 ns released, 4.08 ns patched at slow), and the routed slack of the layout patch is recorded with it.
+
 Targets
 -------
 

@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants` (coverage since RTL freeze), then synthesis, floorplan, power grid and placement of the full design with their checks, `signoff run --early` on the placed database and the floorplan check. It took 15 to 25 minutes on 8 threads in clean clones on this machine.
+It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants` (coverage since RTL freeze), the same lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), then synthesis, floorplan, power grid and placement of the full design with their checks, `signoff run --early` on the placed database and the floorplan check. It took 15 to 25 minutes on 8 threads in clean clones on this machine.
 
 | target | what it builds |
 |---|---|
@@ -63,6 +63,9 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mut
 | `make power-reports`, `make ir-reports`, `make current-density` | power by group and unit and static IR drop with a drop map for the idle, partial and full-load runs (after `make power-budgets`), and the grid's DC current density against the kit's technology LEF (after the sign-off run) |
 | `make bist-gatesim`, `make views-check` | memory BIST of both sets from the AHB registers on the routed netlist, and the Liberty views against the flat timing at each corner (after `make views`) |
 | `make signoff` | the GDS, the full sign-off run and every own check, each run past a miss |
+| `make random-start` | the RTL testbench with its assertions from an all-ones and three random start states (one of the own checks) |
+| `make stage-hashes` | the SHA-256 of every stage database against release 1.0's (runs/release_1.0_stages.sha256), and of the GDS with its time stamps set to zero |
+| `make eco-src`, `make eco-function-check` | release 1.1: the released RTL and testbench with the patches of eco/ applied under build/eco/src, and the lock, design and bench steps of signoff/hilsa_zb_eco.toml on that copy |
 | `make own-checks` | the own checks alone |
 
 `build/` is kept out of the repository. A checkout makes it as a folder, and a long-lived workplace can make it a link to a cache folder.
@@ -80,12 +83,13 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | model/ | the Python reference model and the Murphi protocol models |
 | tests/cases/ | directed span cases and their expected pixel words |
 | constraints/ | SDC by mode: func, shift, bist |
-| flow/ | ORFS synthesis settings and the project's own Tcl stages |
+| flow/ | ORFS synthesis settings, the project's own Tcl stages, and the procedure files that the stages source: database queries and edits, timing queries, parasitics by corner, clock networks and arrivals, and the edit and reroute steps of a routed database |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review, protocol models |
 | runs/ | the run table, run records and layout pictures |
 | views/ | the hand-off LEF, Liberty and SDC views, and the list of the views kept out of the repository |
+| eco/ | release 1.1: the patches of the RTL and the testbench, the design file of the patched copy and the directed cases of the depth rule |
 
 ## Status
 
