@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import datetime
 import hashlib
 import os
 import struct
@@ -10,9 +11,12 @@ BGNSTR = 0x05
 
 
 # the stream writer puts the time of writing into every library and structure header, so a
-# GDS is hashed with those dates set to zero
-def gds_without_dates(path):
+# GDS is hashed with those dates set to zero, or to the time of writing of the reference
+def gds_with_dates(path, stamp=None):
     data = bytearray(open(path, "rb").read())
+    dates = bytes(24)
+    if stamp is not None:
+        dates = struct.pack(">6h", stamp.year, stamp.month, stamp.day, stamp.hour, stamp.minute, stamp.second) * 2
     offset = 0
     records = 0
     while offset + 4 <= len(data):
@@ -22,7 +26,7 @@ def gds_without_dates(path):
         if kind in (BGNLIB, BGNSTR):
             if length != 28:
                 raise ValueError(f"{path}: date record of length {length} at byte {offset}")
-            data[offset + 4:offset + 28] = bytes(24)
+            data[offset + 4:offset + 28] = dates
             records += 1
         offset += length
         if kind == 0x04:
@@ -32,9 +36,9 @@ def gds_without_dates(path):
     return bytes(data)
 
 
-def digest(path):
+def digest(path, stamp=None):
     if path.endswith(".gds"):
-        return hashlib.sha256(gds_without_dates(path)).hexdigest()
+        return hashlib.sha256(gds_with_dates(path, stamp)).hexdigest()
     sha = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
@@ -54,11 +58,19 @@ def main():
         if not line or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 2 or len(fields[0]) != 64:
+        stamp = None
+        try:
+            if len(fields) == 3 and fields[1].endswith(".gds"):
+                stamp = datetime.datetime.fromisoformat(fields[2])
+            elif len(fields) != 2:
+                raise ValueError
+            if len(fields[0]) != 64:
+                raise ValueError
+        except ValueError:
             print(f"stage-hashes: {args.reference}:{number} does not parse: {line}")
             print("STAGE-HASHES FAIL")
             return 1
-        expected.append((fields[1], fields[0]))
+        expected.append((fields[1], fields[0], stamp))
     if not expected:
         print(f"stage-hashes: {args.reference} lists no database")
         print("STAGE-HASHES FAIL")
@@ -66,12 +78,12 @@ def main():
 
     misses = 0
     print(f"{'database':40s} {'SHA-256':64s} result")
-    for path, reference in expected:
+    for path, reference, stamp in expected:
         if not os.path.isfile(path):
             print(f"{path:40s} {'missing':64s} MISS")
             misses += 1
             continue
-        value = digest(path)
+        value = digest(path, stamp)
         result = "equal" if value == reference else "MISS"
         misses += value != reference
         print(f"{path:40s} {value} {result}")
@@ -80,7 +92,7 @@ def main():
             print(f"{path:40s} {'missing':64s} MISS")
             misses += 1
             continue
-        print(f"{path:40s} {digest(path)} no reference")
+        print(f"{path:40s} {digest(path)} {'dates set to zero' if path.endswith('.gds') else 'no reference'}")
     print(f"stage-hashes: {misses} of {len(expected) + len(args.show)} missing or different")
     print("STAGE-HASHES PASS" if misses == 0 else "STAGE-HASHES FAIL")
     return 0 if misses == 0 else 1
