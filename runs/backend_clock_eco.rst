@@ -104,5 +104,5 @@ The build of a clean checkout whose folder began empty reproduced the scan, cloc
 Fanout in the stage's timer
 ---------------------------
 
-Each round's summary line in build/backend/logs/clock_eco_N.log, and the same line of the closure and final ECO stages, counts 13 pins over the fanout limit of 8, before and after the stage, while the sign-off electrical step reports a fanout of at most 7 (``close_buffer_125191/X`` and ``close_buffer_225192/X``). The stage's timer counts the antenna diodes that routing put on a net as loads, and the sign-off's count leaves them out. In the final database, read with OpenROAD, 353 signal nets carry 765 ``sg13g2_antennanp`` diodes, up to 30 on one net. The six worst pins of the stage's list have 3 to 7 loads beside 8 to 30 diodes each (``close_buffer_125191/X``: 7 scan flops and 30 diodes); the other seven pins of the list were not looked up one by one. The diodes' input capacitance is in the capacitance and slew figures of both timers, and those pass.
+Each round's summary line in build/backend/logs/clock_eco_N.log, and the same line of the closure and final ECO stages, counts 13 pins over the fanout limit of 8, before and after the stage, while the sign-off electrical step reports a fanout of at most 7 (``close_buffer_125191/X`` and ``close_buffer_225192/X``). The stage's timer counts the antenna diodes that routing put on a net as loads, and the sign-off's count leaves them out. In the final database, read with OpenROAD, 353 signal nets carry 765 ``sg13g2_antennanp`` diodes, up to 30 on one net. The six worst pins of the stage's list have 3 to 7 loads beside 8 to 30 diodes each (``close_buffer_125191/X``: 7 scan flops and 30 diodes); the other seven pins of the list were not looked up one by one. The diodes' input capacitance is in the capacitance and slew figures of both timers, and those pass. From release 1.0.1 the summary lines count a pin only with more than 8 loads besides its diodes, as the sign-off does, and read 0 before and after every stage (runs/release_1.0.1.rst).
 

@@ -149,3 +149,13 @@ without the macros.
      - 0 router violations, 0 DRC errors (extra rules in the run of ``make signoff`` only)
      - 937,007 standard cells (hold-area check)
      - release_1.0.rst
+   * - release 1.0.1 at 25df1d2: ``make signoff`` from an empty build folder, then ``signoff run --release`` in a clean checkout
+     - 33b4859 (two assertion guards after it, no netlist change)
+     - final, every stage database and the GDS equal to release 1.0's, SIGNOFF PASS in every sign-off run (31 passed), every own check passing
+     - +0.173 (sign-off timing step)
+     - 0.000
+     - +0.025 at fast
+     - 0
+     - 0 router violations, 0 DRC errors (extra rules in the run of ``make signoff`` only)
+     - 937,007 standard cells (hold-area check)
+     - release_1.0.1.rst

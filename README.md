@@ -4,11 +4,11 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. **Release 1.0 is commit 953fb1f.** In a clean checkout of that commit, `make signoff` ended with exit status 0 and then `signoff run signoff/hilsa_zb.toml --release -j 8` ended **SIGNOFF PASS** with 31 checks passed, the lock included, every figure equal to runs/signoff.csv (runs/release_1.0.rst, which also says how that checkout's build folder was filled and what the release run left out: the kit's extra DRC rules, which the run of `make signoff` just before it passed on the same GDS).
+The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. **Release 1.0 is commit 953fb1f.** In a clean checkout of that commit, `make signoff` ended with exit status 0 and then `signoff run signoff/hilsa_zb.toml --release -j 8` ended **SIGNOFF PASS** with 31 checks passed, the lock included, every figure equal to runs/signoff.csv (runs/release_1.0.rst, which also says how that checkout's build folder was filled and what the release run left out: the kit's extra DRC rules, which the run of `make signoff` just before it passed on the same GDS). **Release 1.0.1 is commit 25df1d2**, with the design, layout and figures of release 1.0: the back-end procedures are defined once in procedure files by purpose, the floorplan writes the frozen outline as numbers, and two RTL assertions wait for the first reset. In a clean checkout of that commit whose build folder began empty, `make signoff` rebuilt every stage database with release 1.0's SHA-256, and the GDS with release 1.0's once its dates are set alike; its sign-off run and `signoff run signoff/hilsa_zb.toml --release -j 8` each ended **SIGNOFF PASS** with 31 checks passed, every figure equal to runs/signoff.csv, and every own check passed (runs/release_1.0.1.rst).
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it at commit 73e54c0, clock balance stage included (`make close`, `make gds`, then `make backend-checks`, `make power-budgets`, `make power-reports`, `make ir-reports` and the other own checks), and from `signoff run signoff/hilsa_zb.toml -j 8 --record --out build/signoff/final2` on that layout (runs/signoff_final.rst, runs/backend_clock_eco.rst, runs/power_ir.rst, runs/signoff_paths.rst). The release runs at commit 953fb1f, `make signoff` and `signoff run signoff/hilsa_zb.toml --release -j 8` in a clean checkout, measured the same figures (runs/release_1.0.rst); the mutant rows there read 28 of 30 and 15 of 20.
+Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and the back end built from it at commit 73e54c0, clock balance stage included (`make close`, `make gds`, then `make backend-checks`, `make power-budgets`, `make power-reports`, `make ir-reports` and the other own checks), and from `signoff run signoff/hilsa_zb.toml -j 8 --record --out build/signoff/final2` on that layout (runs/signoff_final.rst, runs/backend_clock_eco.rst, runs/power_ir.rst, runs/signoff_paths.rst). The release runs at commit 953fb1f, `make signoff` and `signoff run signoff/hilsa_zb.toml --release -j 8` in a clean checkout, measured the same figures (runs/release_1.0.rst); the mutant rows there read 28 of 30 and 15 of 20. The release runs of release 1.0.1 at commit 25df1d2 measured them again on a layout rebuilt from an empty build folder, with mutants at 29 of 30 and 15 of 20 and coverage at 765 of 765 lines and 289 of 289 branches (runs/release_1.0.1.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,7 +19,7 @@ Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and
 | readout time | at most 480 cycles | 480 cycles | as above |
 | back-to-front scene | reported, outside the envelope | 1,632 cycles, counted as overruns | `+test=backtofront`, as above |
 | logic cells | about 30,000 | 30,111 at SPAN_QUEUE_DEPTH 4 (31,556 at 8) | ORFS synthesis, doc/plan.rst section Cells |
-| bench, coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 757 of 757 lines, 283 of 283 branches | sign-off bench and coverage steps |
+| bench, coverage | every run passes, 90% of lines and branches | 12 of 12 runs, 765 of 765 lines, 289 of 289 branches at release 1.0.1 (757 and 283 before its simulation-only assertion guards) | sign-off bench and coverage steps |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (two more proved equivalent), 15 of 20; 28 of 30 in the run before, the score following how many proofs end in their minute | sign-off mutant step, runs/mutants.rst |
 | outline | about 2:1 at 53% | core 3076.80 x 1538.46 um, die 3157.44 x 1621.62 um (5.12 mm2), 53% routed with macros | runs/rtl_freeze.rst |
 | routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets; sign-off DRC 0 errors (density not checked) | runs/backend_clock_eco.rst, sign-off DRC step |
@@ -41,7 +41,7 @@ Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and
 | memory BIST | both sets from the AHB registers | passes on the final netlist, done 89.7 us after the start, BIST_FAIL 0 | `make bist-gatesim` |
 | Liberty views | within 10 ps of flat timing | setup, hold and latency within 0.01 ps, clock to output within 0.58 ps at each corner | `make views`, `make views-check` |
 | four-state | no control output unknown after reset | passes on RTL and on the final netlist | `make four-state` |
-| release | `make signoff` and `signoff run --release` from a clean checkout, SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included), at commit 953fb1f | `signoff run signoff/hilsa_zb.toml --release -j 8`, runs/release_1.0.rst |
+| release | `make signoff` and `signoff run --release` from a clean checkout, SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included), at commit 953fb1f (release 1.0); the same at commit 25df1d2 (release 1.0.1), from a build folder that began empty, with every stage database and the GDS equal to release 1.0's | `signoff run signoff/hilsa_zb.toml --release -j 8`, runs/release_1.0.rst, runs/release_1.0.1.rst |
 
 ## Use
 
@@ -97,7 +97,8 @@ The RTL is frozen at commit 33b4859 (runs/rtl_freeze.rst). The design is flat, s
 
 - Clock tree, own check: passes at every corner since the clock balance stage (runs/backend_clock_eco.rst); the flops' spread at slow is 0.286 ns of the 0.3 ns budget, so a later change to the tree has 14 ps of room there.
 - The cause of the long nets and far leaves lies before routing: the platform's layer values under-state Metal5 capacitance about threefold here, so placement, the clock tree and the repairs before routing saw those nets at a third of their load (runs/backend_close.rst).
-- The repair and closure stages divide the fast scale factors by the slow ones, as if `adjust_rc` compounded, which it does not, so their fast parasitics were about 12% low. The final ECO stage and the clock balance stage write their fast SPEF with the right factors, and the sign-off extracts its own; the earlier stages keep the old procedure so that their results stay reproducible (runs/backend_final_eco.rst).
+- The closure stage writes its fast SPEF at the fast scale factors divided by the slow ones (`extract_corners_fast_by_ratio` in flow/parasitics_procs.tcl), as if `adjust_rc` compounded, which it does not, so its fast capacitance is about 12% low. Its rounds and the first round of the final ECO stage read that file, and the repair stage reads the nominal SPEF at both corners. The later stages write their fast SPEF with the right factors (`extract_corners`), and the sign-off extracts its own. The old procedure stays so that the release databases stay reproducible; on the closure stage's databases it made hold at fast look 2 to 16 ps worse in func and bist than the right parasitics do, and 1.6 ps better in shift on its input (runs/release_1.0.1.rst).
 - The slow and fast SPEF views scale the kit's single nominal extraction (its rules file has no corners), so they are estimates.
 - The sign-off `power_mw` averages the whole bench run and is lower than the project's full-load figure, which averages four lines at the display's line rate; runs/power_ir.rst takes the difference apart.
+- Release 1.1 (the less-or-equal depth test, doc/interface.rst section Depth test rule) is in progress as a functional ECO. Its RTL and testbench patches under eco/ pass on the patched copy: 12 of 12 runs, 776 of 776 lines and 289 of 289 branches, mutants 29 of 30 and 15 of 20 (`signoff run signoff/hilsa_zb_eco.toml --only design,bench,coverage,mutants -j 6` at commit 0f6c674). The layout patch, the ECO's sign-off configuration beyond its design and bench steps, its views and its release are not done, and review row C3 is open.
 - The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by `make release-views` and compared by the sign-off's rebuilt check, which passed (7 of 7) in the recorded run on the final layout; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 (commit 953fb1f) carries these views; runs/release_1.0.rst records its runs.
