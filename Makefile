@@ -13,6 +13,7 @@ all: gds bench
 -include model/model.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/depth_eco.mk
 -include scripts/checks.mk
 -include scripts/power/reports.mk
 -include scripts/ir/ir.mk

@@ -159,3 +159,13 @@ without the macros.
      - 0 router violations, 0 DRC errors (extra rules in the run of ``make signoff`` only)
      - 937,007 standard cells (hold-area check)
      - release_1.0.1.rst
+   * - release 1.1, first layout patch of the depth test (``make depth-eco``) on the release 1.0.1 database, commit of this record
+     - eco/rtl.patch on 33b4859
+     - ECO stage routed and extracted, not signed off
+     - +0.002 (stage timer, lane 3)
+     - 0.000
+     - +0.043 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, DRC not run
+     - 220 cells added, 2 removed
+     - backend_depth_eco.rst
