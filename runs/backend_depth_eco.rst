@@ -1,7 +1,7 @@
 Depth-test ECO: first layout patch
 ==================================
 
-``make depth-eco`` (flow/depth_eco.tcl) writes the less-or-equal depth test of release 1.1 (doc/plan.rst, Selectable depth test) into the routed database of release 1.0.1, build/backend/final.odb (SHA-256 47ec94a5...), at the decision nets, and writes the ECO database, its netlists and its extraction at slow, typical and fast under build/eco/backend/. This record is the first run of that stage. The ECO is not signed off: its sign-off configuration has only the design and bench parts, and the checks listed at the end were not run.
+``make depth-eco`` (flow/depth_eco.tcl) writes the less-or-equal depth test of release 1.1 (doc/plan.rst, Selectable depth test) into the routed database of release 1.0.1, build/backend/final.odb (SHA-256 47ec94a5...), at the decision nets, and writes the ECO database, its netlists and its extraction at slow, typical and fast under build/eco/backend/. This record is the first run of that stage. The ECO is not signed off: its sign-off configuration has the design, bench and files parts only, and the checks listed at the end were not run.
 
 Patch points
 ------------
@@ -116,7 +116,7 @@ Not done
 - Lane 3's compare-and-forward path keeps 0.002 ns of setup slack at slow, against 0.257 ns released: the AND-OR-invert gate that replaces its NAND2 costs about 0.1 ns on the strict path. The path needs sizing on its last compare stages or its forwarding select before sign-off.
 - The two removed NAND2 cells are exceptions to a frozen placement and must be listed with their reason in the ECO's ``[frozen]`` table.
 - ``repair_antennas`` stops on this database, because the release's diode names leave two gaps (``ANTENNA_746`` and ``ANTENNA_747``) and the tool then makes a name that is taken. The stage holds the gaps with placeholder cells during an empty first call and removes them afterwards. A released stage run again on this database would meet the same stop.
-- The stage's own equivalence was checked outside the repository only: a cut-point miter of the ECO netlist against the patched synthesis, with registers paired by name and ``scan_en`` and ``test_mode`` at 0, was proved by ABC, and a netlist with one gate broken on purpose failed it. The sign-off's ``equiv`` was not run.
-- Not run: the ECO's sign-off configuration with its files, ``[frozen]`` table and goals, the sign-off's DRC, LVS, timing, clocks and equivalence steps on the ECO database, the GDS and views, power and IR, scan shift, four-state and BIST on the ECO netlist.
+- Equivalence: ``signoff run signoff/hilsa_zb_eco.toml --only equiv,structure -j 4 --out build/signoff/eco_equiv`` passed on the ECO database against the patched synthesis (``make eco-synth``), with ``scan_en`` held at 0: 144 of 144 outputs, 8,207 of 8,207 registers' next states, 8,197 registers' clocks and edges and their resets, and 3,424 of 3,424 macro inputs proved equal; structure 7 of 7. This was a partial run (``--only``), not a sign-off. Before it, a cut-point miter made outside the repository had proved the same, and failed on a netlist with one gate broken on purpose.
+- Not run: the ECO's sign-off configuration with its ``[frozen]`` table and goals (its ``[files]`` name the patched synthesis and the ECO database, and the GDS that is not built yet), a full sign-off run with DRC, LVS, timing and clocks on the ECO database, the GDS and views, power and IR, scan shift, four-state and BIST on the ECO netlist.
 - The table of the forwarded word's nets was derived outside the repository, by matching the function of every net against the RTL over 4,096 random flop states, and the script that did it is not committed. The equivalence above is what proves the table.
 - flow/scan.tcl keeps its own ``scan_input_net``, which computes what the stage's ``net_behind_port`` does, so that the released scan stage stays as released.

@@ -1,6 +1,11 @@
 include = "signoff/hilsa_zb.limits.toml"
 design = "eco/design.json"
 
+[files]
+synth = "build/eco/flow/1_synth.v"
+odb = "build/eco/backend/final.odb"
+gds = "build/eco/backend/hilsa_zb.gds"
+
 # modes
 [[mode]]
 name = "func"
