@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 # parallel runs one such proof missed its minute in CI trials, so CI runs six
 FUNCTION_CORES ?= 6
 
-.PHONY: all ci function-check mutants-check bench signoff own-checks stage-hashes clean
+.PHONY: all ci function-check mutants-check bench signoff eco-signoff own-checks stage-hashes clean
 
 all: gds bench
 
@@ -21,6 +21,7 @@ all: gds bench
 -include scripts/random_start/random_start.mk
 -include scripts/views/views.mk
 -include eco/eco.mk
+-include eco/checks.mk
 
 # test command of the repository, run by CI
 ci: function-check eco-function-check ci-flow
@@ -42,6 +43,14 @@ signoff: gds
 	$(MAKE) views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# release 1.1: the release database, the depth-test ECO on it, its GDS and views, the ECO's
+# sign-off run and its own checks
+eco-signoff: eco-synth depth-eco-gds
+	$(MAKE) depth-eco-views
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: gds

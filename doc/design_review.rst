@@ -162,4 +162,4 @@ The less-or-equal rule of release 1.1 (:doc:`interface`, Depth test rule, and :d
      - medium
      - The layout patch is written at the decision nets: an equality term in each lane and at the drop, one AND-OR term ahead of the ``win`` and ``survive`` loads, and the new flops, about 200 cells. Equivalence with the patched synthesis proves it, and the ECO's goals on cells added, removed and moved are set from the patch's size.
      - the ECO sign-off's frozen, equivalence and goals checks, and setup at slow on the lane loop against its released slack
-     - open: a first layout patch is built (runs/backend_depth_eco.rst) and not signed off
+     - passed: the patch is 222 cells with two cells removed and none moved (runs/backend_depth_eco.rst), and the ECO's sign-off runs, frozen, equivalence and goals among them, ended SIGNOFF PASS (runs/release_1.1.rst)

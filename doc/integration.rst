@@ -421,6 +421,20 @@ fast      0.965         0.886                  0.864
 
 Figures that rest on the slow and fast SPEF are therefore estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the less-or-equal depth test, selected by ``CTRL`` bit 1 (``depth_leq``, reset 0), and ``ID`` reads 0x485A0101 (:doc:`interface`, Depth test rule). With ``depth_leq`` at 0 the block behaves as release 1.0. The change is a patch of release 1.0's routed layout, so the die, the pins and their order, the supply taps, the clocks, the resets, the port budgets and the BIST procedure are those given above, and the chip needs no change for it beyond the new views. The figures of this document are release 1.0's, and release 1.1's are in runs/release_1.1.rst.
+
+Its views are under views_1.1/, beside release 1.0's under views/, and are built by ``make depth-eco-views`` from the ECO database. Against release 1.0's views:
+
+* the LEF abstract is the same file,
+* in the Liberty views the arcs of the new register bit move most, the setup at ``hwdata[1]`` by 0.133 ns and the clock to output at ``hrdata[1]`` by 0.123 ns at slow, and every other arc by at most 0.074 ns (``pix_line[9]``), with the clock tree path arcs within 1 ps,
+* the SDC of the func and bist modes names the new bit of the held configuration word with the rest of that word, and the shift SDC is the same file,
+* the netlist, GDS and SPEF are listed in views_1.1/listed_views.txt with their size and checksum.
+
+The six new flops join the scan chains, which are 981 flops long for chains 0 to 3, 980 for chains 4 to 6, 979 for chain 7 and 354 for chain 8 (``hclk``).
+
 Chip requirements
 -----------------
 

@@ -387,7 +387,9 @@ In each lane the 24-bit equality of ``new_depth_q`` against ``current_depth``, t
 
 The rule is carried by six flops. ``CTRL`` bit 1 is a flop in ``hclk`` reset by ``hresetn``. The held configuration word of the crossing grows by one bit on the ``hclk`` side (bit 29, above the released fields, so that no released flop moves) and one on the core side, which is reset by ``rst_core_n`` as the run bit is. Line control loads the line's rule at ``line_start``, and the coarse test and the fine walk (one copy shared by the four lanes) each hold a copy that follows line control on every edge of their unit clock. A line's blocks reach the coarse test and the walk only after its ``line_start``, and the copies are one edge behind line control, so every block of a line meets that line's rule. Synthesized module by module, the change adds about 114 cells: about 17 in each lane, 37 in the coarse test, 5 in line control and 2 each in the registers and the crossing.
 
-The equality and the AND-OR term are in the single cycle that ends at e+3, after the forwarding select and in parallel with the strict compare, and the write still follows its read by at most five cycles. On the synthesized netlists without wires the lane loop kept its slack (4.05 ns released, 4.08 ns patched at slow), and the routed slack of the layout patch is recorded with it.
+The equality and the AND-OR term are in the single cycle that ends at e+3, after the forwarding select and in parallel with the strict compare, and the write still follows its read by at most five cycles. On the synthesized netlists without wires the lane loop kept its slack (4.05 ns released, 4.08 ns patched at slow).
+
+In the layout the patch sits at the root of each decision net, the last gate before the buffers that carry ``win`` to a lane's history and write enable, and ``survive`` to the coarse test's slot logic. Each bit of the equality is an XNOR placed beside the driver of its forwarded bit, so the forwarded word takes one short extra load a bit. The groups and halves of the term follow the bits' places, since a lane's word lies spread over up to 500 um. Where the strict win ends in an AND-OR-invert gate (lanes 0 and 1) an ``sg13g2_a21o_2`` after it takes the term. Where it ends in a NAND2 (lanes 2 and 3, with the least slack) an ``sg13g2_a21oi_2`` on the NAND2's inputs and the term replaces it, so that the strict path gains no stage. The patch is 222 cells, the six flops among them, and it removes the two NAND2 cells. At slow the routed compare-and-forward loop keeps 0.112 ns in lane 3 (0.257 ns released), its worst lane, and the coarse drop gains 0.455 ns (runs/backend_depth_eco.rst).
 
 Targets
 -------

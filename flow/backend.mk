@@ -181,18 +181,23 @@ release-views:
 # own checks of the clock tree, gating, hold buffers and TopMetal2 spacing
 # every check runs, and the target fails at the end if any of them missed
 # the clock tree is judged at each corner on that corner's parasitics from the closure stage
-backend-checks: $(BACKEND_DIR)/hilsa_zb.gds
-	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+BACKEND_CHECKS_LAYOUT ?= $(BACKEND_DIR)
+BACKEND_CHECKS_LOGS ?= $(BACKEND_LOGS)
+BACKEND_CHECKS_REPORTS ?= $(BACKEND_REPORTS)
+
+backend-checks: $(BACKEND_CHECKS_LAYOUT)/hilsa_zb.gds
+	@mkdir -p $(BACKEND_CHECKS_LOGS) $(BACKEND_CHECKS_REPORTS)
 	@status=0; \
 	for corner in slow typ fast; do \
-	  DB=$(BACKEND_DIR)/final.odb SPEF=$(BACKEND_DIR)/after_$$corner.spef CORNER=$$corner \
+	  DB=$(BACKEND_CHECKS_LAYOUT)/final.odb SPEF=$(BACKEND_CHECKS_LAYOUT)/after_$$corner.spef CORNER=$$corner \
 	    $(BACKEND_OPENROAD) scripts/check_clock_tree.tcl \
-	    > $(BACKEND_LOGS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
+	    > $(BACKEND_CHECKS_LOGS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
 	done; \
-	DB=$(BACKEND_DIR)/final.odb $(BACKEND_OPENROAD) scripts/check_gating.tcl > $(BACKEND_LOGS)/check_gating.log 2>&1 || status=1; \
-	DB=$(BACKEND_DIR)/final.odb REPORT=$(BACKEND_REPORTS)/hold_cells_by_macro_pin.txt $(BACKEND_OPENROAD) \
-	  scripts/check_hold_area.tcl > $(BACKEND_LOGS)/check_hold_area.log 2>&1 || status=1; \
-	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(BACKEND_DIR)/hilsa_zb.gds hilsa_zb \
-	  > $(BACKEND_LOGS)/check_tm2_spacing.log 2>&1 || status=1; \
-	grep -h '^MISS\|^clock tree at\|^gating:\|^hold area:\|^tm2 spacing:' $(BACKEND_LOGS)/check_*.log; \
+	DB=$(BACKEND_CHECKS_LAYOUT)/final.odb $(BACKEND_OPENROAD) scripts/check_gating.tcl \
+	  > $(BACKEND_CHECKS_LOGS)/check_gating.log 2>&1 || status=1; \
+	DB=$(BACKEND_CHECKS_LAYOUT)/final.odb REPORT=$(BACKEND_CHECKS_REPORTS)/hold_cells_by_macro_pin.txt $(BACKEND_OPENROAD) \
+	  scripts/check_hold_area.tcl > $(BACKEND_CHECKS_LOGS)/check_hold_area.log 2>&1 || status=1; \
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(BACKEND_CHECKS_LAYOUT)/hilsa_zb.gds hilsa_zb \
+	  > $(BACKEND_CHECKS_LOGS)/check_tm2_spacing.log 2>&1 || status=1; \
+	grep -h '^MISS\|^clock tree at\|^gating:\|^hold area:\|^tm2 spacing:' $(BACKEND_CHECKS_LOGS)/check_*.log; \
 	exit $$status

@@ -148,6 +148,11 @@ puts "depth_eco: before func: $before"
 puts "depth_eco: named paths before: $paths_before"
 step_done "timing before"
 
+# the incremental global route follows only the nets that change after it starts, so it
+# starts ahead of the edits; started after them, it left the nets of cells that legalizing
+# did not move without any wire
+start_reroute
+
 # new cells
 # a cell goes at the mean of its input drivers unless it is told where, and legalizing then
 # finds it free sites there
@@ -195,8 +200,8 @@ proc nets_by_place {nets parts} {
 # a 24-bit AND as six NAND4 and two NOR3, each half 1 when its twelve bits are; the bits are
 # grouped by place, since the words of a lane lie spread over up to 500 um. an extra input,
 # low when the rest of the term holds, makes the second half a NOR4, so that the two halves
-# are the whole term
-proc and_halves {name bits size {extra ""}} {
+# are the whole term. with OR halves, each is 0 when its bits are 1
+proc and_halves {name bits size {extra ""} {half_gate nor}} {
   set halves {}
   set group_index 0
   foreach half_bits [nets_by_place $bits 2] {
@@ -216,13 +221,13 @@ proc and_halves {name bits size {extra ""}} {
     foreach pin [lrange {A B C D} 0 [llength $groups]-1] group $groups {
       lappend inputs $pin $group
     }
-    lappend halves [add_cell sg13g2_nor[llength $groups]_$size ${name}_half_[llength $halves] $inputs]
+    lappend halves [add_cell sg13g2_${half_gate}[llength $groups]_$size ${name}_half_[llength $halves] $inputs]
   }
   return $halves
 }
 
 # bitwise equality beside the late word
-proc equal_halves {name left right {extra ""}} {
+proc equal_halves {name left right {extra ""} {half_gate nor}} {
   set bits {}
   set bit 0
   foreach a $left b $right {
@@ -231,14 +236,15 @@ proc equal_halves {name left right {extra ""}} {
     lappend bits [add_cell $master ${name}_bit_$bit [list A $a B $b_net] "" [center [[driver_of $b_net] getInst]]]
     incr bit
   }
-  and_halves $name $bits 2 $extra
+  and_halves $name $bits 2 $extra $half_gate
 }
 
 # the new term joins a decision beside its released gate. a term of two nets (the halves)
-# goes into an AND-OR gate with the strict decision; where that decision leaves a NAND2
-# inverted, the NAND2 gives way to an AND-OR-invert gate on the same inputs and the halves,
-# so that the strict path gains no stage. a longer term is a NAND into an OR gate with an
-# inverted input, and a term of one net comes inverted, as the AND that it stands for
+# goes into an AND-OR gate with the strict decision. where that decision leaves a NAND2
+# inverted, the NAND2 gives way to an AND-OR-invert gate of double drive on the same inputs
+# and a term of one net, so that the strict path gains no stage. a longer term is a NAND into
+# an OR gate with an inverted input, and a term of one net elsewhere comes inverted, as the
+# AND that it stands for
 set ::removed {}
 proc join_term {name root inputs {size 2}} {
   lassign $root root_net inverted
@@ -246,13 +252,15 @@ proc join_term {name root inputs {size 2}} {
   set gate [$driver getInst]
   set place [center $gate]
   set width [llength $inputs]
-  if {$inverted && $width == 2 && [string match sg13g2_nand2_* [[$gate getMaster] getName]]} {
+  if {$inverted && [string match sg13g2_nand2_* [[$gate getMaster] getName]]} {
+    if {$width != 1} {
+      error "$::stage: $name replaces a NAND2 and takes a term of one net, not $width"
+    }
     set first [[$gate findITerm A] getNet]
     set second [[$gate findITerm B] getNet]
     lappend ::removed "[$gate getName] [[$gate getMaster] getName]"
     odb::dbInst_destroy $gate
-    return [add_cell sg13g2_a22oi_1 $name [list A1 $first A2 $second B1 [lindex $inputs 0] B2 [lindex $inputs 1]] \
-      $root_net $place]
+    return [add_cell sg13g2_a21oi_2 $name [list A1 $first A2 $second B1 [lindex $inputs 0]] $root_net $place]
   }
   set strict [odb::dbNet_create $::block ${name}_strict]
   $driver disconnect
@@ -518,8 +526,16 @@ foreach lane {0 1 2 3} {
   set near [add_cell sg13g2_nand2_1 depth_eco_lane${lane}_near [list A $far_low B $far_high] "" $place]
   set ready [add_cell sg13g2_nand3_1 depth_eco_lane${lane}_ready [list A $near B [q_of $path.draw_new_q] C $lane_rule] "" \
     $place]
-  set equal [equal_halves depth_eco_lane${lane}_equal $new_depth $current $ready]
-  join_term depth_eco_lane${lane}_win [dict get $roots lane$lane] $equal
+  set root [dict get $roots lane$lane]
+  if {[lindex $root 1]} {
+    # the strict win ends in a NAND2 here, with little slack, so the halves are OR gates,
+    # whose strong outputs take the long wires, and a NOR2 beside the join makes the term
+    lassign [equal_halves depth_eco_lane${lane}_equal $new_depth $current $ready or] differs_low differs_high
+    set equal [list [add_cell sg13g2_nor2_2 depth_eco_lane${lane}_equal [list A $differs_low B $differs_high] "" $place]]
+  } else {
+    set equal [equal_halves depth_eco_lane${lane}_equal $new_depth $current $ready]
+  }
+  join_term depth_eco_lane${lane}_win $root $equal
 }
 
 # coarse drop
@@ -547,7 +563,6 @@ puts "depth_eco: $crowded changed nets over eight loads"
 
 # legalizing before the hold repair, whose buffer insertion crashes without the legalizer's
 # grid
-start_reroute
 legalize_changed
 step_done "detailed_placement"
 
@@ -605,6 +620,18 @@ puts "depth_eco: [llength $placeholders] gaps in the diode names held"
 
 route_antennas
 place_fill
+
+# every net with a driver and a load must have a wire
+set unrouted {}
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "$::stage: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
+puts "depth_eco: every connected net has a wire"
 
 write_layout $db_out $eco_dir
 extract_corners $eco_dir/after

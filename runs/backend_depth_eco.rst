@@ -1,12 +1,12 @@
-Depth-test ECO: first layout patch
-==================================
+Depth-test ECO: layout patch
+============================
 
-``make depth-eco`` (flow/depth_eco.tcl) writes the less-or-equal depth test of release 1.1 (doc/plan.rst, Selectable depth test) into the routed database of release 1.0.1, build/backend/final.odb (SHA-256 47ec94a5...), at the decision nets, and writes the ECO database, its netlists and its extraction at slow, typical and fast under build/eco/backend/. This record is the first run of that stage. The ECO is not signed off: its sign-off configuration has the design, bench and files parts only, and the checks listed at the end were not run.
+``make depth-eco`` (flow/depth_eco.tcl) writes the less-or-equal depth test of release 1.1 (doc/plan.rst, Selectable depth test) into the routed database of release 1.0.1, build/backend/final.odb (SHA-256 47ec94a5...), at the decision nets. It writes the ECO database, its netlists and its extraction at slow, typical and fast under build/eco/backend/. The figures below come from the stage's third version, on 8 threads. The sign-off run and the own checks on its database are recorded in runs/release_1.1.rst.
 
 Patch points
 ------------
 
-The stage finds each decision by the net that the RTL names and walks back through buffers and inverters to its one root. No net of the routed database is named ``current_depth``, but synthesis left each bit of every lane's forwarded word on a net of its own (some inverted). The stage takes them from a table of net names, which holds for this database only; the stage stops if a name is missing.
+The stage finds each decision by the net that the RTL names and walks back through buffers and inverters to its one root. No net of the routed database is named ``current_depth``, but synthesis left each bit of every lane's forwarded word on a net of its own (some inverted). The stage takes them from a table of net names, which holds for this database only, and it stops if a name is missing.
 
 .. list-table::
    :header-rows: 1
@@ -19,11 +19,11 @@ The stage finds each decision by the net that the RTL names and walks back throu
    * - lane 0 and lane 1 ``win``
      - ``_05128_``, ``_05450_``
      - ``sg13g2_a21oi_1``
-     - the released gate drives a new net, and an ``sg13g2_a21o_2`` joins it with the equality halves on the root
+     - the released gate drives a new net, and an ``sg13g2_a21o_2`` joins it with the two equality halves on the root
    * - lane 2 and lane 3 ``win``
      - ``_04467_``, ``_04790_`` (inverted)
      - ``sg13g2_nand2_1`` (``_29480_``, ``_29804_``)
-     - the NAND2 is replaced by an ``sg13g2_a22oi_1`` on its inputs and the halves, so that the strict path gains no stage; the two NAND2 cells are removed
+     - the NAND2 is replaced by an ``sg13g2_a21oi_2`` on its two inputs and the equality term, so that the strict path gains no stage; the two NAND2 cells are removed
    * - coarse ``survive``
      - ``_10035_``
      - ``sg13g2_nand3_1``
@@ -33,7 +33,33 @@ The stage finds each decision by the net that the RTL names and walks back throu
      - ``sg13g2_o21ai_1``
      - ``ID`` bit 0 and ``CTRL`` bit 1 readback
 
-Each lane's term is 43 cells: 24 XNOR and XOR gates beside the later word, six NAND4, a NOR3 and a NOR4 for the equality halves, six NAND4 and two NOR3 for the far test, and the join. The coarse test takes 34 cells, the registers' write and read logic 4, and the line rule and its buffer 3.
+Each lane's term has 24 XNOR and XOR gates beside the forwarded word, six NAND4 over groups of four bits taken by place, two halves, six NAND4 and two NOR3 for the far test, and the join. In lanes 0 and 1 the halves are a NOR3 and a NOR4 (the fourth input is the lane's ready term) into the AND-OR gate. In lanes 2 and 3 they are an OR3 and an OR4 of double drive, which take the long wires between the spread groups, and an ``sg13g2_nor2_2`` beside the join makes the one-net term. The coarse test takes 34 cells, the registers' write and read logic 4, and the line rule and its buffer 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - added
+   * - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 70, 50
+   * - ``sg13g2_nand4_1``
+     - 54
+   * - ``sg13g2_nor3_1``, ``sg13g2_nor3_2``, ``sg13g2_nor4_2``
+     - 8, 4, 2
+   * - ``sg13g2_or3_2``, ``sg13g2_or4_2``, ``sg13g2_nor2_2``
+     - 2, 2, 2
+   * - ``sg13g2_a21o_2``, ``sg13g2_a21oi_2``
+     - 2, 2
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand2b_1``, ``sg13g2_nand2b_2``, ``sg13g2_nand3_1``, ``sg13g2_and2_1``
+     - 4, 2, 1, 6, 1
+   * - ``sg13g2_mux2_1``, ``sg13g2_buf_4``, ``sg13g2_tiehi``
+     - 2, 1, 1
+   * - ``sg13g2_sdfrbpq_1``
+     - 6
+   * - patch in all
+     - 222
+   * - hold repair (``sg13g2_dlygate4sd3_1``), antenna diodes
+     - 2, 4
 
 New flops
 ---------
@@ -78,45 +104,72 @@ The six flops take the names of the patched synthesis (``make eco-synth``), so t
 Results
 -------
 
-``make depth-eco`` on 8 threads took 6 min (detailed route 135 s, one antenna round 89 s, hold repair in three modes 119 s) and rerouted 503 nets. The patch added 220 cells and the hold repair two ``sg13g2_dlygate4sd3_1`` (on the new crossing bit in shift), routing five antenna diodes; two ``sg13g2_nand2_1`` were removed and no released cell moved. The stage's timer, on the new extraction:
+``make depth-eco`` on 8 threads took 14 min beside a sign-off run (detailed route 263 s, one antenna round 178 s, hold repair in three modes 163 s) and rerouted 505 nets. No released cell moved or changed size. The stage's timer, on the new extraction:
+
+.. code-block:: text
+
+   depth_eco: before func: setup 0.147 / 2.440 ns, hold 0.040 / 0.043 ns (slow / fast), slew 0, cap 0, fanout 0
+   depth_eco: every connected net has a wire
+   depth_eco: after func: setup 0.047 / 2.438 ns, hold 0.040 / 0.043 ns (slow / fast), slew 0, cap 0, fanout 0, antennas 0, drc 0
+   depth_eco: after bist: setup 0.047 / 2.438 ns, hold 0.194 / 0.045 ns (slow / fast), slew 0, cap 0, fanout 0, antennas 0, drc 0
+   depth_eco: after shift: setup 20.378 / 26.050 ns, hold 0.194 / 0.045 ns (slow / fast), slew 0, cap 0, fanout 0, antennas 0, drc 0
+
+The worst path through each decision, setup slack at slow in func. The first two versions of the stage left nets unrouted (see below), so their figures are optimistic and are given only to show what the change of gates did.
 
 .. list-table::
    :header-rows: 1
 
-   * - path, setup slack at slow (ns)
-     - release 1.0.1
-     - ECO
+   * - path
+     - release 1.0.1 (ns)
+     - first version (ns)
+     - second version (ns)
+     - ECO (ns)
    * - lane 0 compare and forward
      - 1.455
      - 0.968
+     - 0.991
+     - 0.820
    * - lane 1
      - 1.015
      - 0.384
+     - 0.341
+     - 0.158
    * - lane 2
      - 0.843
      - 0.571
+     - 0.630
+     - 0.631
    * - lane 3
      - 0.257
      - 0.002
+     - 0.112
+     - 0.047
    * - coarse drop (``survive``)
      - 1.959
      - 2.392
+     - 2.414
+     - 2.413
 
-.. code-block:: text
+Unrouted nets
+-------------
 
-   depth_eco: after func: setup 0.002 / 2.437 ns, hold 0.040 / 0.043 ns (slow / fast), slew 0, cap 0, fanout 0, antennas 0, drc 0
-   depth_eco: after bist: setup 0.002 / 2.437 ns, hold 0.192 / 0.045 ns (slow / fast), slew 0, cap 0, fanout 0, antennas 0, drc 0
-   depth_eco: after shift: setup 20.379 / 26.051 ns, hold 0.192 / 0.045 ns (slow / fast), slew 0, cap 0, fanout 0, antennas 0, drc 0
+The first two versions started the incremental global route after the edits and before legalizing. The router then follows only the nets that change after its start, so the nets of new cells that legalizing left in place (31 and 32 of them) got no wire, and the stage's router, antenna and timing reports did not show it. The ECO's sign-off found them in its routing, parasitics and LVS steps (32 open nets, all of the patch), in a run on the second version that was stopped once they were seen. The stage now starts the incremental route ahead of the edits, and stops with an error if any net with a driver and a load has no wire. That test found the 32 nets in the second version's database and none in the release database or the ECO's.
 
-Every lane lost more than the join gate. The forwarded word's nets, which lie on the compare path, each took one XNOR or XOR load more, and 503 nets were rerouted. The paths have not yet been taken apart stage by stage to divide the loss between the two. The coarse drop path gained 0.433 ns, which was not looked into. A second run by hand on 4 threads gave the same figures.
+Where the slack went
+--------------------
 
-Not done
---------
+The paths were compared stage by stage with the same paths of the release database, each on its own extraction at slow.
 
-- Lane 3's compare-and-forward path keeps 0.002 ns of setup slack at slow, against 0.257 ns released: the AND-OR-invert gate that replaces its NAND2 costs about 0.1 ns on the strict path. The path needs sizing on its last compare stages or its forwarding select before sign-off.
-- The two removed NAND2 cells are exceptions to a frozen placement and must be listed with their reason in the ECO's ``[frozen]`` table.
-- ``repair_antennas`` stops on this database, because the release's diode names leave two gaps (``ANTENNA_746`` and ``ANTENNA_747``) and the tool then makes a name that is taken. The stage holds the gaps with placeholder cells during an empty first call and removes them afterwards. A released stage run again on this database would meet the same stop.
-- Equivalence: ``signoff run signoff/hilsa_zb_eco.toml --only equiv,structure -j 4 --out build/signoff/eco_equiv`` passed on the ECO database against the patched synthesis (``make eco-synth``), with ``scan_en`` held at 0: 144 of 144 outputs, 8,207 of 8,207 registers' next states, 8,197 registers' clocks and edges and their resets, and 3,424 of 3,424 macro inputs proved equal; structure 7 of 7. This was a partial run (``--only``), not a sign-off. Before it, a cut-point miter made outside the repository had proved the same, and failed on a netlist with one gate broken on purpose.
-- Not run: the ECO's sign-off configuration with its ``[frozen]`` table and goals (its ``[files]`` name the patched synthesis and the ECO database, and the GDS that is not built yet), a full sign-off run with DRC, LVS, timing and clocks on the ECO database, the GDS and views, power and IR, scan shift, four-state and BIST on the ECO netlist.
-- The table of the forwarded word's nets was derived outside the repository, by matching the function of every net against the RTL over 4,096 random flop states, and the script that did it is not committed. The equivalence above is what proves the table.
-- flow/scan.tcl keeps its own ``scan_input_net``, which computes what the stage's ``net_behind_port`` does, so that the released scan stage stays as released.
+- Lane 3. The strict path arrives at the root 0.16 ns later than released. The ``sg13g2_a21oi_2`` takes 0.05 ns more than the NAND2 it replaces, the released NAND2 ahead of it 0.03 ns more (its larger input), and the rerouted gates before that 0.08 ns. The buffers after the root add 0.05 ns. The first version's ``sg13g2_a22oi_1`` on the two halves cost 0.12 ns more than the NAND2, gave the ``sg13g2_buf_8`` after it a 0.21 ns slope, and its equality path through a NOR4 half on a long wire (0.59 ns) came within 0.02 ns. The halves are now OR gates of double drive into a NOR2 beside the join.
+- Lane 1. The worst path now runs through the equality term. The forwarded bit's ``sg13g2_nor3_1`` (``_30436_``) drives its XOR gate and wire in 0.86 ns, a ``sg13g2_nand4_1`` group takes 0.76 ns into 0.04 pF, the ``sg13g2_nor3_2`` half 0.93 ns into 0.08 pF of wire across the lane's word, and the ``sg13g2_a21o_2`` 0.45 ns. The strict path had 0.34 ns in the second version, where the two gates of the forwarding select whose outputs are bits of the forwarded word took one more XNOR load each: ``_30380_`` (``sg13g2_o21ai_1``, 0.73 ns against 0.57) and ``_30324_`` (``sg13g2_nor4_1``, 0.54 ns against 0.43).
+- Lane 0 also runs through its equality term, with the same weak group and half gates (0.62 and 0.78 ns) and the ``sg13g2_a21o_2`` into 0.07 pF (0.57 ns).
+- Lane 2 lost 0.21 ns, the join gate and the same load on its forwarded word.
+- The coarse drop path gained 0.455 ns. Its released driver, an ``sg13g2_nand3_1``, drove the decision's five loads (0.07 pF, 0.88 ns). It now drives only the join gate beside it (0.15 ns), whose double drive takes those loads in 0.46 ns and gives the gates after it a sharper edge. The start flop lost 0.07 ns to its new XNOR load (0.03 pF against 0.01).
+
+Lanes 0 and 1 would gain from the halves of lanes 2 and 3 (OR gates of double drive on the long wires) joined by an ``sg13g2_o21ai_1`` with the inverted strict win, which was not tried.
+
+Notes
+-----
+
+- ``repair_antennas`` stops on this database, because the release's diode names leave two gaps (``ANTENNA_746`` and ``ANTENNA_747``), and the tool then makes a name that is taken. The stage holds the gaps with placeholder cells during an empty first call and removes them afterwards. A released stage run again on this database would meet the same stop.
+- The ECO's frozen step lists the two removed NAND2 cells and the six new clock sinks as its exceptions (signoff/hilsa_zb_eco.toml), and its goals bound the cells added, removed, moved and resized.

@@ -18,3 +18,22 @@ hilsa_zb,setup_slack_ns,0.172744
 hilsa_zb,synth_cells,36583
 hilsa_zb,timed_endpoints,53304
 hilsa_zb,wire_length_um,3.77214e+06
+hilsa_zb_eco,bench_backtofront_line_cycles,1632
+hilsa_zb_eco,bench_idle_end_ns,84186
+hilsa_zb_eco,bench_idle_start_ns,40686
+hilsa_zb_eco,bench_line_cycles,1448
+hilsa_zb_eco,bench_partial_line_cycles,290
+hilsa_zb_eco,bench_readout_cycles,480
+hilsa_zb_eco,cell_area_um2,940264
+hilsa_zb_eco,core_area_um2,4.73353e+06
+hilsa_zb_eco,die_area_um2,5.12017e+06
+hilsa_zb_eco,excepted_endpoints,1256
+hilsa_zb_eco,exceptions,12
+hilsa_zb_eco,hold_slack_ns,0.025233
+hilsa_zb_eco,max_delays_ns,8.7
+hilsa_zb_eco,period_ns,8.7
+hilsa_zb_eco,power_mw,51.0324
+hilsa_zb_eco,setup_slack_ns,0.062338
+hilsa_zb_eco,synth_cells,37381
+hilsa_zb_eco,timed_endpoints,53355
+hilsa_zb_eco,wire_length_um,3.79762e+06

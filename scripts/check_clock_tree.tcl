@@ -1,5 +1,3 @@
-set_thread_count 8
-
 # one corner a session, so that no corner's latency leaks into another's
 set corner $::env(CORNER)
 set corners {

@@ -94,6 +94,7 @@ POWER_DB ?= $(if $(ROUTED),$(FINAL_DB),$(PLACED_DB))
 POWER_SPEF ?= $(if $(ROUTED),$(FINAL_SPEF))
 POWER_SDC ?= constraints/hilsa_zb_func.sdc
 POWER_SIM_NETLIST ?=
+POWER_THREADS ?= 4
 POWER_NETLIST := $(POWER_DIR)/netlist.v
 POWER_TOP := scripts/power/hilsa_power_top.sv
 CORE_PERIOD := $(shell jq -r '.clocks[] | select(.port == "clk_core") | .period_ns' design.json)
@@ -117,7 +118,7 @@ power-budgets:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(POWER_DIR)/rtl/sim $(POWER_DIR)/gates/sim
 	python3 scripts/power/power_budgets.py --rtl-sim $(POWER_DIR)/rtl/sim --gate-sim $(POWER_DIR)/gates/sim \
 	  --db $(POWER_DB) --spef "$(POWER_SPEF)" --sdc $(POWER_SDC) --netlist-name $(or $(POWER_SIM_NETLIST),$(POWER_DB)) \
-	  --period-ns $(CORE_PERIOD) --out $(POWER_DIR)
+	  --period-ns $(CORE_PERIOD) --threads $(POWER_THREADS) --out $(POWER_DIR)
 
 # scan shift through every chain
 SCAN_SIM_DIR := $(CHECKS_DIR)/scan_shift

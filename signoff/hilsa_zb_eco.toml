@@ -1,10 +1,42 @@
 include = "signoff/hilsa_zb.limits.toml"
 design = "eco/design.json"
 
+# the ECO database's folder, as make depth-eco writes it
+[vars]
+eco = "build/eco/backend"
+
 [files]
 synth = "build/eco/flow/1_synth.v"
-odb = "build/eco/backend/final.odb"
-gds = "build/eco/backend/hilsa_zb.gds"
+odb = "$eco/final.odb"
+gds = "$eco/hilsa_zb.gds"
+
+# the patch starts from the routed release database
+[frozen]
+start = "build/backend/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_29480_", "_29804_", "u_regs.ctrl_depth_leq$_DFFE_PN0P_", "u_cdc.cfg_data_q[29]$_DFF_P_",
+  "u_cdc.cfg_depth_leq$_DFF_PN0_", "u_line_ctrl.rule_leq$_DFFE_PN0P_", "u_coarse_test.rule_leq_q$_DFF_PN0_",
+  "u_fine_walk.rule_leq_q$_DFF_PN0_"]
+reason = "the NAND2 cells _29480_ and _29804_ ended the strict win of lanes 2 and 3 and give way to an AND-OR-invert gate on the same inputs and the equality term, and the six new flops of the depth rule are clock sinks on existing leaves of their units' gates"
+
+# patch size: 222 cells written at the decision nets and a few hold cells on the new paths,
+# the two NAND2 cells given way, and no released cell moved or resized, since every start cell
+# stays locked while the new cells are legalized
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # modes
 [[mode]]
@@ -70,3 +102,16 @@ what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the slave has no wait states and never answers ERROR, so hreadyout is tied high and hresp low"
 
+
+# hand-off views of release 1.1, built by make depth-eco-views from the ECO database
+[[rebuilt]]
+committed = "views_1.1/hilsa_zb.lef"
+built = "$eco/views/hilsa_zb.lef"
+
+[[rebuilt]]
+committed = "views_1.1/hilsa_zb_*.lib"
+built = "$eco/views/hilsa_zb_*.lib"
+
+[[rebuilt]]
+committed = "views_1.1/hilsa_zb_*.sdc"
+built = "$eco/views/hilsa_zb_*.sdc"

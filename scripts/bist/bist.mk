@@ -4,6 +4,7 @@ BIST_SIM_NETLIST ?= build/backend/hilsa_zb.v
 BIST_SETS ?= 3
 BIST_EXPECT_FAIL ?= 0000
 BIST_WAIT_US ?= 1000
+BIST_ID ?=
 BIST_NETLIST := $(BIST_SIM_DIR)/netlist.v
 BIST_BENCH := scripts/bist/hilsa_bist_gate_tb.sv scripts/bist/hilsa_bist_macro_monitor.sv
 
@@ -22,4 +23,4 @@ bist-gatesim:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BIST_SIM_DIR)/sim
 	python3 scripts/bist/bist_gatesim.py --sim $(BIST_SIM_DIR)/sim --netlist $(BIST_NETLIST) \
 	  --netlist-name $(BIST_SIM_NETLIST) --sets $(BIST_SETS) --expect-fail $(BIST_EXPECT_FAIL) \
-	  --wait-us $(BIST_WAIT_US) --out $(BIST_SIM_DIR)
+	  --wait-us $(BIST_WAIT_US) $(if $(BIST_ID),--id $(BIST_ID)) --out $(BIST_SIM_DIR)

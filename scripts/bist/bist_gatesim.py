@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--sets", type=int, default=3)
     parser.add_argument("--expect-fail", default="0000")
     parser.add_argument("--wait-us", type=int, default=1000)
+    parser.add_argument("--id", help="expected ID register, hexadecimal; the bench's own value when not given")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -41,6 +42,8 @@ def main():
 
         log = out_dir / "bist_gatesim.log"
         command = [args.sim, f"+sets={args.sets}", f"+expect_fail={args.expect_fail}", f"+wait_us={args.wait_us}"]
+        if args.id:
+            command.append(f"+id={int(args.id, 16):08x}")
         with open(log, "w") as handle:
             try:
                 result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -66,7 +69,10 @@ def main():
         print(f"BIST GATESIM FAIL: {error}")
         return 1
 
-    lines = [f"netlist {args.netlist_name}, sets {args.sets}, expected BIST_FAIL {expected:04x}", ""] + details
+    heading = f"netlist {args.netlist_name}, sets {args.sets}, expected BIST_FAIL {expected:04x}"
+    if args.id:
+        heading += f", ID {int(args.id, 16):08x}"
+    lines = [heading, ""] + details
     lines += ["", f"{'macro':<18}{'bit':>4}{'words':>7}{'writes':>8}{'reads':>8}{'written':>9}{'read':>6}  result"]
     macro_failures = 0
     monitors.sort(key=lambda row: 7 * int(row[0]) + MACROS.index(row[1]))

@@ -116,6 +116,7 @@ module hilsa_bist_gate_tb;
     logic [31:0] status;
     logic [31:0] fails;
     logic [31:0] id;
+    logic [31:0] id_expected = ID_VALUE;
     logic [13:0] expected = 14'h0;
     int sets = 3;
     int wait_us = 1000;
@@ -126,6 +127,7 @@ module hilsa_bist_gate_tb;
     void'($value$plusargs("expect_fail=%h", expected));
     void'($value$plusargs("sets=%d", sets));
     void'($value$plusargs("wait_us=%d", wait_us));
+    void'($value$plusargs("id=%h", id_expected));
     $display("BIST sets %0d, expected BIST_FAIL %04h, time-out %0d us", sets, expected, wait_us);
 
     // both resets, released once their minimum lengths have passed
@@ -138,8 +140,8 @@ module hilsa_bist_gate_tb;
     hresetn = 1'b1;
 
     ahb_read(REG_ID, id);
-    if (id !== ID_VALUE)
-      problem = $sformatf("ID reads %08h", id);
+    if (id !== id_expected)
+      problem = $sformatf("ID reads %08h, expected %08h", id, id_expected);
 
     // the clear after reset must end first
     polls = 0;

@@ -176,7 +176,8 @@ def power(run, activity, out_dir, args):
     env = dict(os.environ, DB=args.db, SPEF=args.spef or "", SDC=args.sdc, ACTIVITY=str(activity),
                SCOPE=SCOPE, REPORT=str(report))
     log = out_dir / f"{run}_power.log"
-    text = run_logged(["openroad", "-no_init", "-exit", "-threads", "4", str(Path(__file__).parent / "report_power.tcl")],
+    text = run_logged(["openroad", "-no_init", "-exit", "-threads", str(args.threads),
+                       str(Path(__file__).parent / "report_power.tcl")],
                       log, args.timeout, env)
     for line in text.splitlines():
         if re.search(r"\[ERROR|Error:", line):
@@ -218,6 +219,7 @@ def main():
     parser.add_argument("--idle-limit", type=float, default=0.15)
     parser.add_argument("--partial-limit", type=float, default=0.55)
     parser.add_argument("--min-annotated", type=float, default=0.95)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 

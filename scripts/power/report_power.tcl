@@ -1,5 +1,3 @@
-set_thread_count 4
-
 # typical corner, cells and macros
 # the cells come from the platform's copy, which the flow times with, not from the newer kit revision
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2

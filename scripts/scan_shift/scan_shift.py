@@ -16,6 +16,12 @@ class CheckError(Exception):
 def chain_lengths(scan_log):
     text = Path(scan_log).read_text()
     lengths = {int(chain): int(count) for chain, count in re.findall(r"^scan: chain (\d+) of (\d+) flops", text, re.M)}
+
+    # a layout patch traces the chains again after its edits and logs them on one line, which
+    # then stands for the chains of the scan stage
+    patched = re.findall(r"^\w+: chains after: ([\d ]+)$", text, re.M)
+    if patched:
+        lengths = dict(enumerate(int(count) for count in patched[-1].split()))
     if sorted(lengths) != list(range(CHAINS)):
         raise CheckError(f"{scan_log} gives chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
     return [lengths[chain] for chain in range(CHAINS)]

@@ -66,6 +66,9 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mut
 | `make random-start` | the RTL testbench with its assertions from an all-ones and three random start states (one of the own checks) |
 | `make stage-hashes` | the SHA-256 of every stage database against release 1.0's (runs/release_1.0_stages.sha256), and of the GDS with its time stamps set to zero |
 | `make depth-eco` | release 1.1: the layout patch of the depth test on the routed database of release 1.0.1, under build/eco/backend/ (runs/backend_depth_eco.rst) |
+| `make depth-eco-gds`, `make depth-eco-views`, `make depth-eco-release-views` | release 1.1: the GDS of the ECO database, its hand-off views under build/eco/backend/views/, and the copy of its LEF, Liberty and SDC views under views_1.1/ |
+| `make eco-own-checks` | release 1.1: every own check on the ECO database, the patched RTL and its views, under build/eco/checks/ (after the ECO's sign-off run, whose grid currents the current-density check reads) |
+| `make eco-signoff` | release 1.1 in one target: the release database, the ECO on it, its GDS and views, `signoff run signoff/hilsa_zb_eco.toml` and every own check on the ECO database |
 | `make eco-src`, `make eco-function-check` | release 1.1: the released RTL and testbench with the patches of eco/ applied under build/eco/src, and the lock, design and bench steps of signoff/hilsa_zb_eco.toml on that copy |
 | `make own-checks` | the own checks alone |
 
@@ -90,6 +93,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | doc/ | specification, interface, integration notes, design review, protocol models |
 | runs/ | the run table, run records and layout pictures |
 | views/ | the hand-off LEF, Liberty and SDC views, and the list of the views kept out of the repository |
+| views_1.1/ | the same views of release 1.1 |
 | eco/ | release 1.1: the patches of the RTL and the testbench, the design file of the patched copy and the directed cases of the depth rule |
 
 ## Status
