@@ -74,3 +74,8 @@ depth-eco-release-views:
 	  cd $(DEPTH_ECO_VIEWS) && for view in $(LISTED_VIEWS); do \
 	    echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1)"; done; } > views_1.1/listed_views.txt
 	@cat views_1.1/listed_views.txt
+
+# picture of the patch on the layout, kept in runs
+runs/depth_eco_patch.png: $(DEPTH_ECO_DIR)/final.odb scripts/eco_picture.py
+	klayout -zz -r scripts/eco_picture.py -rd layout=$(DEPTH_ECO_DIR)/hilsa_zb.def \
+	  -rd start=$(BACKEND_DIR)/hilsa_zb.def -rd picture=$@

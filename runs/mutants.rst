@@ -61,3 +61,33 @@ The power-only survivors are covered by the idle clock assertion in the RTL, whi
 A weakness seen while replaying the mutants by hand: with all-ones or random start states and the RTL assertions compiled in, the BIST enable assertion in ``hilsa_line_buffer.sv`` fired at 4 ns, while the core reset was still being synchronized, because its guard was the synchronized reset, whose flop starts at 1. The sign-off runs on RTL start from zeros and the netlist runs carry no assertions, so none of them saw it. The assertion now waits for the first reset, and so does the one-hot check of the forwarding select in ``hilsa_fine_walk.sv``, which fired at the same edge once the first had been guarded (the simulator stops at the first failed assertion, so the hand replay never reached it). ``make random-start``, one of the own checks of ``make signoff``, runs the ``reset_core`` and ``bist`` tests of the bench with the assertions compiled in from an all-ones start and from three random starts. On the released RTL four of its eight runs failed at 4 ns, and with both guards all eight pass. Synthesis ignores assertions, and its input after reading the RTL is byte for byte the one of the released RTL, so the netlist and every database are unchanged (runs/release_1.0.1.rst).
 
 Mutant 10 (``u_setup.stage_end_low_q[0]`` stuck at 0) is replaced as proved equivalent only when its proof ends within the tool's minute. On a loaded machine it does not. Before the three checks above this put the all-module score at 25 of 30, one under the bar, as in the sign-off run on the routed layout, in a clean-clone CI trial that ran beside it, and in a run of the same command on the old bench beside place-and-route jobs (``--out build/signoff/mut_base``). With the three checks the bar holds whether the proof ends or not.
+
+Release 1.1
+-----------
+
+The ECO's configuration draws its mutants from the patched copy of the RTL, and the lines that the patch adds move the draw. In the ECO's sign-off run (runs/release_1.1.rst) 29 of 30 were caught over all modules, two more proved equivalent, and 15 of 20 in control logic, one more proved equivalent. The survivors are the released survivors under new numbers, and none lies in the logic of the depth rule. No test was added for them in this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - released survivor of the same kind
+   * - 23
+     - ``color_men_d | color_men_q`` stuck at 1 in the line buffer's color clock gate enable
+     - 23, 95, 106 (a clock gate enable held open, power only)
+   * - 96
+     - the readout clock gate enable stuck at 1
+     - as above
+   * - 107
+     - ``clear_done`` inverted in the readout clock gate enable, which then holds the gate open in every cycle but the one after a clear
+     - as above
+   * - 97
+     - ``clear_issue`` stuck at 1 in ``clear_last_q``, a stray clear-done pulse on word 479 of a send
+     - 96
+   * - 99
+     - ``u_block_gen.token_q`` never reset
+     - 98
+   * - 104
+     - ``u_fine_walk.second_q`` never reset
+     - 103

@@ -21,7 +21,92 @@ ECO sign-off run
 
 Two earlier runs on the stage's second version were stopped. Its routing, parasitics and LVS steps failed on 32 nets of the patch that had no wire, which the stage now prevents and tests for (runs/backend_depth_eco.rst).
 
+Before and after
+----------------
+
+Release 1.0.1's figures come from its release runs (runs/release_1.0.1.rst), the ECO's from the sign-off run above and from ``make eco-own-checks`` on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+   * - setup slack at slow, func and bist (sign-off)
+     - +0.173 ns
+     - +0.062 ns, lane 3's compare-and-forward loop
+   * - hold slack at fast, every mode (sign-off)
+     - +0.025 ns
+     - +0.025 ns
+   * - clock insertion, slow / typical / fast
+     - 2.908 / 1.865 / 1.288 ns
+     - 2.908 / 1.866 / 1.288 ns
+   * - skew over every ``clk_core`` sink
+     - 0.530 / 0.370 / 0.291 ns
+     - 0.530 / 0.370 / 0.291 ns
+   * - flops' spread
+     - 0.286 / 0.216 / 0.215 ns
+     - 0.286 / 0.216 / 0.215 ns
+   * - macro clock lead at slow
+     - 0.261 to 0.350 ns, 44 of 44 in the window
+     - 0.261 to 0.350 ns, 44 of 44 in the window
+   * - clock-pin slew at typical (sign-off)
+     - 112.58 ps
+     - 113.54 ps
+   * - clock gating
+     - 99.72% (8,168 of 8,191)
+     - 99.72% (8,174 of 8,197)
+   * - hold cells
+     - 3.15% (1,806 cells)
+     - 3.14% (1,808 cells)
+   * - standard-cell area
+     - 937,007 um2
+     - 940,264 um2
+   * - wire length (sign-off)
+     - 3,772,140 um
+     - 3,797,620 um
+   * - full-load power, typical
+     - 58.904 mW
+     - 59.027 mW
+   * - idle standard cells against full load
+     - 4.95%
+     - 4.94%
+   * - partial load against full load
+     - 31.02%
+     - 31.00%
+   * - sign-off power (mean of the bench run)
+     - 50.926 mW
+     - 51.032 mW
+   * - IR drop at full load, VDD / VSS
+     - 0.294% / 0.249%
+     - 0.295% / 0.250%
+   * - IR drop, sign-off step, VDD
+     - 0.260%
+     - 0.261%
+   * - grid current density, worst
+     - 22.1% (Metal1)
+     - 22.1% (Metal1)
+   * - workload line and readout cycles
+     - 1,448 and 480
+     - 1,448 and 480, with ``depth_leq`` = 0
+   * - memory BIST of both sets on the final netlist
+     - done after 89.7 us
+     - done after 89.7 us, ``ID`` 0x485A0101
+   * - Liberty views against flat timing
+     - within 0.58 ps
+     - within 0.58 ps
+
+The workload figures come from the bench's workload run on the patched RTL, in which ``depth_leq`` stays at its reset value 0, and the power-budget check requires the netlist run to reach the same line ends. Every lane's loss of setup slack and the coarse drop's gain are taken apart in runs/backend_depth_eco.rst.
+
 Records
 -------
 
 runs/signoff.csv keys every figure by the configuration's name, so release 1.0's 19 rows (``hilsa_zb``) and the ECO's (``hilsa_zb_eco``) stand side by side, and each configuration's record check compares only its own rows. The ECO's recording run added its rows and left every ``hilsa_zb`` row as it was (``git diff runs/signoff.csv`` shows 19 added lines and no other change).
+
+Not checked
+-----------
+
+- The sign-off's DRC ran the kit's 862 KLayout rules without density, as for release 1.0, and the kit's stricter antenna deck was not run on the ECO's GDS.
+- The ECO's mutant survivors are release 1.0's under new numbers. No test was added for them (runs/mutants.rst).
+- Lanes 0 and 1 take their equality term through weak NAND4 groups and NOR3 halves on long wires, and lane 1 keeps 0.158 ns at the stage's timer. A join like that of lanes 2 and 3 was not tried.
+- The first layout patch's equivalence run and the stopped sign-off runs were on databases with unrouted nets. Only the runs on the third version count.

@@ -159,9 +159,9 @@ without the macros.
      - 0 router violations, 0 DRC errors (extra rules in the run of ``make signoff`` only)
      - 937,007 standard cells (hold-area check)
      - release_1.0.1.rst
-   * - release 1.1, first layout patch of the depth test (``make depth-eco``) on the release 1.0.1 database, commit of this record
+   * - release 1.1, first layout patch of the depth test (``make depth-eco``) on the release 1.0.1 database, at 48a6496
      - eco/rtl.patch on 33b4859
-     - ECO stage routed and extracted, not signed off
+     - ECO stage routed and extracted, not signed off; 31 nets of the patch were left without a wire, which the stage did not see
      - +0.002 (stage timer, lane 3)
      - 0.000
      - +0.043 at fast
@@ -169,3 +169,13 @@ without the macros.
      - 0 router violations, 0 antenna nets, DRC not run
      - 220 cells added, 2 removed
      - backend_depth_eco.rst
+   * - release 1.1, third version of the layout patch (every net routed, lanes 2 and 3 joined through ``sg13g2_a21oi_2``), with the ECO's sign-off run, at 4f38b8e
+     - eco/rtl.patch on 33b4859
+     - final ECO database, SIGNOFF PASS (31 passed), every own check passing
+     - +0.062 (sign-off timing step; +0.047 at the stage's timer)
+     - 0.000
+     - +0.025 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, 0 DRC errors
+     - 940,264 standard cells (hold-area check), 224 cells added and 2 removed by the sign-off's count
+     - backend_depth_eco.rst, release_1.1.rst

@@ -105,5 +105,5 @@ The RTL is frozen at commit 33b4859 (runs/rtl_freeze.rst). The design is flat, s
 - The closure stage writes its fast SPEF at the fast scale factors divided by the slow ones (`extract_corners_fast_by_ratio` in flow/parasitics_procs.tcl), as if `adjust_rc` compounded, which it does not, so its fast capacitance is about 12% low. Its rounds and the first round of the final ECO stage read that file, and the repair stage reads the nominal SPEF at both corners. The later stages write their fast SPEF with the right factors (`extract_corners`), and the sign-off extracts its own. The old procedure stays so that the release databases stay reproducible; on the closure stage's databases it made hold at fast look 2 to 16 ps worse in func and bist than the right parasitics do, and 1.6 ps better in shift on its input (runs/release_1.0.1.rst).
 - The slow and fast SPEF views scale the kit's single nominal extraction (its rules file has no corners), so they are estimates.
 - The sign-off `power_mw` averages the whole bench run and is lower than the project's full-load figure, which averages four lines at the display's line rate; runs/power_ir.rst takes the difference apart.
-- Release 1.1 (the less-or-equal depth test, doc/interface.rst section Depth test rule) is in progress as a functional ECO. Its RTL and testbench patches under eco/ pass on the patched copy: 12 of 12 runs, 776 of 776 lines and 289 of 289 branches, mutants 29 of 30 and 15 of 20 (`signoff run signoff/hilsa_zb_eco.toml --only design,bench,coverage,mutants -j 6` at commit 0f6c674). A first layout patch (`make depth-eco`, runs/backend_depth_eco.rst) adds 220 cells and six scan flops to the release database and routes them with 0 violations, and the sign-off's equivalence step proves it equal to the patched synthesis (8,207 registers, 144 outputs, 3,424 macro inputs; a run with `--only equiv,structure`), but it leaves lane 3's compare path 0.002 ns of setup slack at slow. The ECO's sign-off configuration beyond its design and bench steps, its sign-off and own checks, its views and its release are not done, and review row C3 is open.
+- Release 1.1 (the less-or-equal depth test, doc/interface.rst section Depth test rule) is a functional ECO on the release 1.0.1 database. Its RTL and testbench patches under eco/ pass on the patched copy: 12 of 12 runs, 776 of 776 lines and 289 of 289 branches, mutants 29 of 30 and 15 of 20 (the released survivors under new numbers, runs/mutants.rst). The layout patch (`make depth-eco`, runs/backend_depth_eco.rst) adds 222 cells, six scan flops among them, removes two NAND2 cells and moves none. `signoff run signoff/hilsa_zb_eco.toml -D eco=<folder> -j 8 --record` on it ended SIGNOFF PASS with 31 checks passed, frozen, equivalence, goals, DRC and LVS among them, setup +0.062 ns at slow (lane 3's compare-and-forward loop, 0.173 ns released), hold +0.025 ns at fast; every own check passes on it (runs/release_1.1.rst). The patch's first two versions left some of its nets without a wire, which the stage's reports did not show and the sign-off's routing, parasitics and LVS steps did; the stage now tests for it.
 - The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by `make release-views` and compared by the sign-off's rebuilt check, which passed (7 of 7) in the recorded run on the final layout; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 (commit 953fb1f) carries these views; runs/release_1.0.rst records its runs.
