@@ -21,6 +21,45 @@ ECO sign-off run
 
 Two earlier runs on the stage's second version were stopped. Its routing, parasitics and LVS steps failed on 32 nets of the patch that had no wire, which the stage now prevents and tests for (runs/backend_depth_eco.rst).
 
+Release runs
+------------
+
+**Release 1.1 is commit 4f38b8e.** A clean clone of it, whose build folder began empty, ran ``make eco-signoff`` on 8 threads (``SIGNOFF_CORES`` 8, the stages' own 8), with the commands and times below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from (UTC)
+     - to (UTC)
+     - result
+   * - ``make eco-signoff``: release stages from synthesis to the clock balance stage
+     - 14:46:37
+     - 16:41:44
+     - every stage database with release 1.0's SHA-256 (``scripts/stage_hashes.py``: 23 of 23 equal, the release GDS not built by this target)
+   * - ``make depth-eco``, its GDS and views
+     - 16:41:44
+     - 16:58:33
+     - ECO database byte for byte the one of the recorded sign-off run above (SHA-256 fc0afb25...), stage timer setup +0.047 ns at slow
+   * - ``signoff run signoff/hilsa_zb_eco.toml -j 8``
+     - 16:59
+     - 17:43:40
+     - SIGNOFF PASS, 32 passed (record included, 21 of 21 figures equal to runs/signoff.csv), levels and faults not applicable
+   * - ``make -k eco-own-checks``
+     - 17:43:40
+     - 18:07:58
+     - every check passed, ``make eco-signoff`` ended with exit status 0
+   * - ``signoff run signoff/hilsa_zb_eco.toml --release -j 8 --out build/signoff/release``, started beside the own checks
+     - 17:43:40
+     - 17:57:26
+     - SIGNOFF PASS, 32 passed, exit status 0
+   * - ``signoff run signoff/hilsa_zb_eco.toml --release -j 8``, after ``make eco-signoff``
+     - 18:07:58
+     - 18:21:17
+     - SIGNOFF PASS, 32 passed, exit status 0
+
+Every sign-off run measured the recorded figures: setup +0.062338 ns at slow (func and bist), hold +0.025233 ns at fast, power 51.032 mW, IR drop 0.261% (VDD), 224 cells added, 2 removed, 0 moved and 0 resized, 672 nets rerouted, DRC 0 on 862 rules, LVS, equivalence and frozen passed, mutants 29 of 30 and 15 of 20, coverage 776 of 776 lines and 289 of 289 branches. The own checks gave the figures of the table below.
+
 Before and after
 ----------------
 
@@ -102,6 +141,11 @@ Records
 -------
 
 runs/signoff.csv keys every figure by the configuration's name, so release 1.0's 19 rows (``hilsa_zb``) and the ECO's (``hilsa_zb_eco``) stand side by side, and each configuration's record check compares only its own rows. The ECO's recording run added its rows and left every ``hilsa_zb`` row as it was (``git diff runs/signoff.csv`` shows 19 added lines and no other change).
+
+Release 1.0.1 beside it
+-----------------------
+
+The own checks were given variables for their database, parasitics, views and output folders, so that ``make eco-own-checks`` runs them on the ECO. Their defaults are the release's. At e1220d6, on the release database in the workplace's build folder, ``make own-checks`` passed every check with release 1.0.1's figures (clock tree 2.908 / 1.865 / 1.288 ns, gating 99.72%, hold cells 3.15%, nine chains, BIST, four-state, power, IR, current density, views, random start), and ``signoff run signoff/hilsa_zb.toml --release -j 8 --out build/signoff/release101_again`` ended SIGNOFF PASS with 31 checks passed and every figure equal to runs/signoff.csv, in 14 min.
 
 Not checked
 -----------

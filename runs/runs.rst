@@ -179,3 +179,13 @@ without the macros.
      - 0 router violations, 0 antenna nets, 0 DRC errors
      - 940,264 standard cells (hold-area check), 224 cells added and 2 removed by the sign-off's count
      - backend_depth_eco.rst, release_1.1.rst
+   * - release 1.1 at 4f38b8e: ``make eco-signoff`` from an empty build folder, then ``signoff run --release`` on the ECO's configuration, in a clean checkout
+     - eco/rtl.patch on 33b4859
+     - release database equal to release 1.0's, ECO database equal to the recorded one, SIGNOFF PASS in every sign-off run (32 passed), every own check passing
+     - +0.062 (sign-off timing step)
+     - 0.000
+     - +0.025 at fast
+     - 0
+     - 0 router violations, 0 DRC errors
+     - 940,264 standard cells (hold-area check)
+     - release_1.1.rst

@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 ![routed layout](runs/routed.png)
 
-The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. **Release 1.0 is commit 953fb1f.** In a clean checkout of that commit, `make signoff` ended with exit status 0 and then `signoff run signoff/hilsa_zb.toml --release -j 8` ended **SIGNOFF PASS** with 31 checks passed, the lock included, every figure equal to runs/signoff.csv (runs/release_1.0.rst, which also says how that checkout's build folder was filled and what the release run left out: the kit's extra DRC rules, which the run of `make signoff` just before it passed on the same GDS). **Release 1.0.1 is commit 25df1d2**, with the design, layout and figures of release 1.0: the back-end procedures are defined once in procedure files by purpose, the floorplan writes the frozen outline as numbers, and two RTL assertions wait for the first reset. In a clean checkout of that commit whose build folder began empty, `make signoff` rebuilt every stage database with release 1.0's SHA-256, and the GDS with release 1.0's once its dates are set alike; its sign-off run and `signoff run signoff/hilsa_zb.toml --release -j 8` each ended **SIGNOFF PASS** with 31 checks passed, every figure equal to runs/signoff.csv, and every own check passed (runs/release_1.0.1.rst).
+The sign-off run on the final layout, `signoff run signoff/hilsa_zb.toml -j 8 --record`, ended **SIGNOFF PASS** with 30 checks passed, DRC (0 errors, density not checked), LVS and the rebuilt hand-off views among them (runs/signoff_final.rst), and every own check of `make signoff` passes on that layout, the clock-tree check at all three corners included; signoff/pending is empty. **Release 1.0 is commit 953fb1f.** In a clean checkout of that commit, `make signoff` ended with exit status 0 and then `signoff run signoff/hilsa_zb.toml --release -j 8` ended **SIGNOFF PASS** with 31 checks passed, the lock included, every figure equal to runs/signoff.csv (runs/release_1.0.rst, which also says how that checkout's build folder was filled and what the release run left out: the kit's extra DRC rules, which the run of `make signoff` just before it passed on the same GDS). **Release 1.0.1 is commit 25df1d2**, with the design, layout and figures of release 1.0: the back-end procedures are defined once in procedure files by purpose, the floorplan writes the frozen outline as numbers, and two RTL assertions wait for the first reset. In a clean checkout of that commit whose build folder began empty, `make signoff` rebuilt every stage database with release 1.0's SHA-256, and the GDS with release 1.0's once its dates are set alike; its sign-off run and `signoff run signoff/hilsa_zb.toml --release -j 8` each ended **SIGNOFF PASS** with 31 checks passed, every figure equal to runs/signoff.csv, and every own check passed (runs/release_1.0.1.rst). **Release 1.1 is commit 4f38b8e.** It adds the less-or-equal depth test (`CTRL.depth_leq`, `ID` 0x485A0101) as a functional ECO on release 1.0.1's routed database: 222 cells written at the decision nets, two removed, none moved. In a clean checkout of that commit whose build folder began empty, `make eco-signoff` rebuilt the release database with release 1.0's SHA-256, applied the ECO, built its views, and its sign-off run and every own check passed (exit status 0); `signoff run signoff/hilsa_zb_eco.toml --release -j 8` ended **SIGNOFF PASS** with 32 checks passed, setup +0.062 ns at slow and hold +0.025 ns at fast (runs/release_1.1.rst).
 
 ## Targets and results
 
@@ -42,6 +42,7 @@ Unless a row says otherwise, the figures come from the RTL frozen at 33b4859 and
 | Liberty views | within 10 ps of flat timing | setup, hold and latency within 0.01 ps, clock to output within 0.58 ps at each corner | `make views`, `make views-check` |
 | four-state | no control output unknown after reset | passes on RTL and on the final netlist | `make four-state` |
 | release | `make signoff` and `signoff run --release` from a clean checkout, SIGNOFF PASS | SIGNOFF PASS, 31 passed (lock included), at commit 953fb1f (release 1.0); the same at commit 25df1d2 (release 1.0.1), from a build folder that began empty, with every stage database and the GDS equal to release 1.0's | `signoff run signoff/hilsa_zb.toml --release -j 8`, runs/release_1.0.rst, runs/release_1.0.1.rst |
+| release 1.1 (depth test ECO) | `make eco-signoff` and `signoff run signoff/hilsa_zb_eco.toml --release` from a clean checkout, SIGNOFF PASS, every own check on the ECO database | SIGNOFF PASS, 32 passed (record included), in the sign-off run of `make eco-signoff` and in two `--release` runs at commit 4f38b8e from a build folder that began empty; every own check passed and `make eco-signoff` ended with exit status 0 | `make eco-signoff`, runs/release_1.1.rst |
 
 ## Use
 
