@@ -19,7 +19,7 @@ ECO sign-off run
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS hilsa_zb_eco: 31 passed; not applicable: levels, faults, record
 
-Two earlier runs on the stage's second version were stopped. Its routing, parasitics and LVS steps failed on 32 nets of the patch that had no wire, which the stage now prevents and tests for (runs/backend_depth_eco.rst).
+One earlier run, on the stage's second version, was stopped. Its routing, parasitics and LVS steps failed on 32 nets of the patch that had no wire, which the stage now prevents and tests for (runs/backend_depth_eco.rst).
 
 Release runs
 ------------
@@ -153,4 +153,4 @@ Not checked
 - The sign-off's DRC ran the kit's 862 KLayout rules without density, as for release 1.0, and the kit's stricter antenna deck was not run on the ECO's GDS.
 - The ECO's mutant survivors are release 1.0's under new numbers. No test was added for them (runs/mutants.rst).
 - Lanes 0 and 1 take their equality term through weak NAND4 groups and NOR3 halves on long wires, and lane 1 keeps 0.158 ns at the stage's timer. A join like that of lanes 2 and 3 was not tried.
-- The first layout patch's equivalence run and the stopped sign-off runs were on databases with unrouted nets. Only the runs on the third version count.
+- The first layout patch's equivalence run and the stopped sign-off run were on databases with unrouted nets. Only the runs on the third version count.
