@@ -163,3 +163,55 @@ The less-or-equal rule of release 1.1 (:doc:`interface`, Depth test rule, and :d
      - The layout patch is written at the decision nets: an equality term in each lane and at the drop, one AND-OR term ahead of the ``win`` and ``survive`` loads, and the new flops, about 200 cells. Equivalence with the patched synthesis proves it, and the ECO's goals on cells added, removed and moved are set from the patch's size.
      - the ECO sign-off's frozen, equivalence and goals checks, and setup at slow on the lane loop against its released slack
      - passed: the patch is 222 cells with two cells removed and none moved (runs/backend_depth_eco.rst), and the ECO's sign-off runs, frozen, equivalence and goals among them, ended SIGNOFF PASS (runs/release_1.1.rst)
+
+Revision B
+----------
+
+The plan for revision B (:doc:`plan`, Revision B) was worked through against the requirements, the limits, revision A's run records and stage scripts, the own-check scripts and the sign-off tool's notes on ECOs and spares. Cases that hold as planned are the die area and utilization with spares (about 150 um2 a cluster moves utilization from 53.1% to about 53.3%), the cell ceiling, idle power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - D1
+     - Placement, the tree stage and hold repair read one wire value of 0.173 fF/um. ``u_buf1.coarse_b_addr_d[0]`` was estimated at 455 um and 79 fF and routed at 1,181 um and 259 fF, a 2.6 times detour round the macro row at 1.27 times the capacitance per um. A perfect per-layer fit still estimates about 100 fF there, and a median check at global route passes on such a layout, because the guides follow the detour and revision A's misses were a tail of about 160 nets.
+     - high
+     - The single signal and clock values are fitted as well as the per-layer values. The bar is on the tail: every net within 15% of a slew or capacitance limit at sign-off had at least 0.8 of its extracted capacitance in the last repair before detailed routing, and the electrical and clock-pin slew checks pass on the routed database before any later stage.
+     - the calibration record with the fitted values; the tail list on revision B's routed database; ``signoff run --only electrical,clocks`` on the routed database before any later stage
+     - open
+   * - D2
+     - 1.5% of about 30,300 cells is about 50 clusters of nine, which only just covers 200 um at average density, and the extra clusters in the channel and the AHB corner need about 69. Release 1.1 used 120 XOR and XNOR gates in the lanes and the coarse test, against about 32 XNOR2 spares in the channel, and one extra load beside each forwarded bit already cost 0.11 to 0.16 ns of the loop.
+     - high
+     - Spares serve a change of a few tens of gates and one or two flops on a control or decision net, and a change inside the one-cycle loop needs a base-layer change. About 2% of the logic cells are spares, in about 70 clusters.
+     - the spare list and grid check (distance from every logic cell to its nearest cluster), and the layout picture with the spares marked
+     - open
+   * - D3
+     - With a lead of 0.30 ns, a flop spread of 0.29 ns and a port group whose flops are the earliest, skew is 0.59 ns, over a bar of 0.57 ns, and a lead of 0.34 ns gives 0.63 ns, over the requirement. Revision A asked for at least 0.15 ns of lead at fast, where it measured 0.081 to 0.214 ns and the specification asks only for a positive lead.
+     - high
+     - Each port group's flop mean lies within 0.22 ns of the latest flop, so the spread stays within 0.27 ns. The lead at typical and fast need only be positive.
+     - the clock-tree check at three corners on the routed database before any later stage
+     - open
+   * - D4
+     - Comparing revision A's placement hash in CI adds about 9.5 minutes to revision B's own flow and takes CI to 25 to 35 minutes, yet covers 3 of 23 databases. Revision B's changes (tree settings, corner scaling in shared procedures) touch the later ones, and the release 2.0 run builds revision B only, so a slip in revision A's tree database would first show when a metal change to revision A parts starts.
+     - high
+     - CI compares revision A's floorplan and grid hashes and a SHA-256 of every file and setting that its later stages read. When that digest changes, revision A is rebuilt from an empty build folder through the depth-test ECO, and its stage hashes must match before the next release.
+     - CI's digest comparison, seen to fail once on a changed script; the recorded rebuild of revision A with its stage hashes
+     - open
+   * - D5
+     - A spare flop with its clock pin on a tie cell makes the gating check exit 1, since it traces the pin to ``sg13g2_tielo``, and the scan-shift check requires every ``sg13g2_sdf*`` cell to be in a chain, so about 70 spare flops fail it.
+     - medium
+     - The two checks count spare flops apart by name. Spare flops are not dont_touch.
+     - both checks on revision B's final netlist
+     - open
+   * - D6
+     - Port B of the set 1 coarse macro takes its address from the fine walk's rewrite address or the readout's clear address, both north of the set 1 depth strip, so holding the multiplexer beside the macro makes 17 input nets cross the strip instead of 8 outputs. Revision A's worst such net ran from y = 658 um to y = 223 um over 1,181 um.
+     - medium
+     - The crossing nets take a planned path through a gap of the strip, with drivers sized for their length, and their routed length at global route is checked against their Manhattan length.
+     - the global-route length check, and the worst paths into the set 1 coarse macro at slow
+     - open

@@ -391,6 +391,45 @@ The equality and the AND-OR term are in the single cycle that ends at e+3, after
 
 In the layout the patch sits at the root of each decision net, the last gate before the buffers that carry ``win`` to a lane's history and write enable, and ``survive`` to the coarse test's slot logic. Each bit of the equality is an XNOR placed beside the driver of its forwarded bit, so the forwarded word takes one short extra load a bit. The groups and halves of the term follow the bits' places, since a lane's word lies spread over up to 500 um. Where the strict win ends in an AND-OR-invert gate (lanes 0 and 1) an ``sg13g2_a21o_2`` after it takes the term. Where it ends in a NAND2 (lanes 2 and 3, with the least slack) an ``sg13g2_a21oi_2`` on the NAND2's inputs and the term replaces it, so that the strict path gains no stage. The patch is 222 cells, the six flops among them, and it removes the two NAND2 cells. At slow the routed compare-and-forward loop keeps 0.112 ns in lane 3 (0.257 ns released), its worst lane, and the coarse drop gains 0.455 ns (runs/backend_depth_eco.rst).
 
+Revision B (release 2.0)
+------------------------
+
+Revision B is a new all-layer layout with release 1.1's function. Revision A (releases 1.0.1 and 1.1) met its targets only after three stages on the routed database had rebuffered long nets and rebalanced the clock tree, because every estimate ahead of detailed routing saw the long nets at about a third of their load (runs/backend_close.rst). Placement, the tree stage and hold repair read the platform's single wire values of 0.173 fF/um, which cannot see a net that detours round a macro row, and the repair after global routing read 0.086 fF/um for Metal5 where the extraction gives about 0.22 to 0.25 fF/um. Revision B removes both causes and closes the clock tree at its own stage.
+
+The source is the released RTL and testbench with the depth-test patches of ``eco/``, applied to a copy, so ``ID`` reads 0x485A0101. No RTL change is planned. Outline, pins, macro placement, halos, channels and the power grid are revision A's, so the abstract's pins stay where they are and the die area holds. The sign-off configuration is ``signoff/hilsa_zb_b.toml``, on the same limits, and the build folder is ``build/b``.
+
+Stages and settings
+~~~~~~~~~~~~~~~~~~~
+
+Both revisions run the same stage scripts. Each script takes its paths and every value in which the revisions differ through one call, ``setting``, which reads ``flow/revision_a.tcl`` or ``flow/revision_b.tcl`` as ``REVISION`` selects. Revision A's file holds exactly the values that its releases were built with, so its targets keep producing their databases bit for bit. Revision A's databases are the record from which a metal change to revision A parts would start.
+
+Two checks in CI guard that. The floorplan and grid databases of revision A are compared with the release hashes (runs/release_1.0_stages.sha256), and a SHA-256 over every file that revision A's later stages read (scripts, procedures, constraints, stage recipes and the kit's files, listed in ``scripts/revision_a/inputs.txt``) is compared with its recorded value. When that digest changes, revision A is rebuilt from an empty build folder through the depth-test ECO database, and all 23 stage hashes and the ECO database must match before the next release.
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+The signal and clock values of ``set_wire_rc``, which placement, the tree stage and hold repair read, and the per-layer values of ``set_layer_rc`` for Metal2 to Metal5, which global routing and the repair after it read, are fitted to the kit's extraction of revision A's routed database. The fit takes the wire length on each layer and the extracted wire capacitance and resistance of many nets, with pin capacitance from the Liberty models, and fits clock nets apart. The single values are fitted against the placement estimate of each net's length, so they carry the detours round the macro rows. The bar is on the tail, not the median: on revision B's routed database, every net that comes within 15% of a slew or capacitance limit must have had at least 0.8 of its extracted capacitance in the estimate of the last repair before detailed routing. The slow and fast parasitics are scaled from the nominal extraction by the same factors in every stage.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares serve a small change on a control or decision net: a few tens of gates and one or two flops within a unit. A datapath change inside the one-cycle compare-and-forward loop, such as release 1.1's, needs a base-layer change, because a spare 200 um away adds more wire to the loop than its slack allows. About 2% of the logic cells are spares, in about 70 clusters on a grid over the standard-cell rows so that every logic cell lies within about 200 um of a cluster, with extra clusters in the central channel and the AHB corner. A cluster holds one each of an inverter, a buffer, NAND2, NOR2, AOI21, OAI21, XNOR2, MUX2 and a scan flop. Spares are placed after global placement, with their inputs tied through tie cells and their outputs open. Spare gates are dont_touch. Spare flops are not, because the tree builder stops on a dont_touch flop, so each has its clock pin tied low and stays out of the scan chains. The gating and scan-shift checks count spare flops apart by name, and spares count in the cell figures and in idle power. At about 150 um2 a cluster they move utilization from 53.1% to about 53.3%.
+
+Set 1 coarse crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Port B of each coarse macro takes its address from the fine walk's rewrite address or the readout's clear address. For set 1 both lie north of the set 1 depth strip, so 17 nets cross that strip whichever side the multiplexer sits. Those nets take a planned path through a gap of the strip, with drivers sized for their length, and their length at global route is checked against their Manhattan length.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps revision A's structure (root in the central channel, gates near the root of each unit and port group) and is built with the fitted clock values. Macro clock pins lead their port group's flops by 0.3 ns within 0.05 ns at slow and by a positive margin at typical and fast. With a lead of 0.30 ns and flops that spread by 0.29 ns, a port group whose flops are the earliest would give 0.59 ns of skew, over the 0.57 ns bar, so each port group's flop mean must lie within 0.22 ns of the latest flop, which holds the spread to 0.27 ns. On the routed database, before any later stage, insertion is at most 2.85 ns and skew at most 0.57 ns at slow and every macro lead is in its window. A later stage may still correct what routing changed, and its record names each fix and its cause.
+
+Margins
+~~~~~~~
+
+Because the slow and fast parasitics are scaled from one nominal extraction, revision B keeps setup slack of at least +0.20 ns at slow in func and bist and hold slack of at least +0.03 ns at fast in every mode, on the sign-off extraction, with hold cells under 5% of the cell area. These are goals of the sign-off configuration.
+
 Targets
 -------
 
