@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 # parallel runs one such proof missed its minute in CI trials, so CI runs six
 FUNCTION_CORES ?= 6
 
-.PHONY: all ci function-check mutants-check bench signoff eco-signoff own-checks stage-hashes clean
+.PHONY: all ci revision-a-check function-check mutants-check bench signoff eco-signoff own-checks stage-hashes clean
 
 all: gds bench
 
@@ -22,9 +22,16 @@ all: gds bench
 -include scripts/views/views.mk
 -include eco/eco.mk
 -include eco/checks.mk
+-include flow/revision_b.mk
 
 # test command of the repository, run by CI
-ci: function-check eco-function-check ci-flow
+ci: function-check eco-function-check revision-a-check b-ci-flow
+
+# revision A in CI: its floorplan and grid databases against the release's, and the digest of
+# every file that its later stages read against the recorded one
+revision-a-check: $(FLOW_DIR)/3_grid.odb
+	grep -E '  build/flow/(2_floorplan|3_grid)\.odb$$' runs/release_1.0_stages.sha256 | sha256sum --strict -c
+	python3 scripts/revision_a/digest.py scripts/revision_a/inputs.txt --check runs/revision_a_digest.txt
 
 function-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function

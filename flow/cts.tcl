@@ -3,7 +3,7 @@ source flow/db_procs.tcl
 source flow/timing_procs.tcl
 source flow/clock_procs.tcl
 
-read_db build/backend/scan.odb
+read_db [setting backend_dir]/scan.odb
 read_constraints constraints/hilsa_zb_func.sdc
 
 set block [ord::get_db_block]
@@ -321,7 +321,7 @@ dict for {gate gate_net} $gate_net_of {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-write_db build/backend/cts_tree.odb
+write_db [setting backend_dir]/cts_tree.odb
 
 # timing with the tree
 set ::clock_tree_built 1
@@ -409,9 +409,10 @@ puts "cts: $split_nets clock nets over a fanout of 8 split by $fanout_count buff
 # macro clock lead
 # each port group's macro clock pins hang on a buffer of their own on the gate buffer's output,
 # which leads the gate's flop tree by its levels; delay cells ahead of that buffer, or
-# ahead of the flop tree when the lead falls short, then bring it to 0.34 ns at slow,
-# so that it keeps 0.15 ns at fast where the cells are faster
-set lead_target 0.34
+# ahead of the flop tree when the lead falls short, then bring it to its target at slow,
+# with a floor at fast where the cells are faster
+set lead_target [setting lead_target]
+set lead_fast_min [setting lead_fast_min]
 set macro_buffers {}
 foreach gate [dict keys $macro_gates] {
   set gated [dict get $gate_net_of $gate]
@@ -454,7 +455,7 @@ foreach gate [dict keys $macro_gates] {
     replace_cell [get_cells [$macro_buffer getName]] [lindex [get_lib_cells */$cell] 0]
     set slow_lead [lead $flops $macro_iterms slow]
     set fast_lead [lead $flops $macro_iterms fast]
-    set miss [expr {abs($slow_lead - $lead_target) + 2.0 * max(0.0, 0.15 - $fast_lead)}]
+    set miss [expr {abs($slow_lead - $lead_target) + 2.0 * max(0.0, $lead_fast_min - $fast_lead)}]
     if {$best eq "" || $miss < [lindex $best 0]} {
       set best [list $miss $cell $slow_lead $fast_lead]
     }
@@ -585,12 +586,12 @@ foreach port {clk_core hclk} {
 puts "cts: $added_count buffers added to balance the tree"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-write_db build/backend/cts_balanced.odb
+write_db [setting backend_dir]/cts_balanced.odb
 
 # timing repair
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100
+repair_timing -hold -hold_margin [setting cts_hold_margin]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -603,4 +604,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_db build/backend/cts_func.odb
+write_db [setting backend_dir]/cts_func.odb

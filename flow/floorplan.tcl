@@ -5,7 +5,7 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach macro $sram_macros {
   read_lef $sram_dir/lef/$macro.lef
 }
-read_verilog build/flow/1_synth.v
+read_verilog [setting netlist]
 link_design hilsa_zb
 read_constraints constraints/hilsa_zb_func.sdc
 
@@ -217,4 +217,4 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
 }
 
-write_db build/flow/2_floorplan.odb
+write_db [setting flow_dir]/2_floorplan.odb

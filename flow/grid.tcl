@@ -1,6 +1,6 @@
 source flow/kit.tcl
 
-read_db build/flow/2_floorplan.odb
+read_db [setting flow_dir]/2_floorplan.odb
 
 # supplies
 # the macros' array supply runs on VDD
@@ -75,4 +75,4 @@ foreach net_name {VDD VSS} {
 check_power_grid -floorplanning -net VDD
 check_power_grid -floorplanning -net VSS
 
-write_db build/flow/3_grid.odb
+write_db [setting flow_dir]/3_grid.odb

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints constraints/hilsa_zb_$mode.sdc
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin [setting cts_hold_margin]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

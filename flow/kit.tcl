@@ -1,5 +1,15 @@
 set_thread_count 8
 
+# revision settings
+# every stage takes its paths and each setting in which the revisions differ from here;
+# REVISION picks the file, and revision A's file holds the values of its releases
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a"}]
+set settings {}
+source flow/revision_$revision.tcl
+proc setting {name} {
+  dict get $::settings $name
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -25,4 +35,7 @@ proc read_constraints {sdc_file} {
     }
   }
   source $::platform_dir/setRC.tcl
+  foreach command [setting wire_rc] {
+    {*}$command
+  }
 }

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 
-read_db build/flow/4_gplace.odb
+read_db [setting flow_dir]/4_gplace.odb
 read_constraints constraints/hilsa_zb_func.sdc
 estimate_parasitics -placement
 
@@ -18,12 +18,12 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 report_design_area
-write_db build/flow/5_place.odb
-write_def build/flow/5_place.def
+write_db [setting flow_dir]/5_place.odb
+write_def [setting flow_dir]/5_place.def
 
 # timing at slow and fast
 estimate_parasitics -placement
-set report build/flow/reports/5_place_timing.rpt
+set report [setting flow_dir]/reports/5_place_timing.rpt
 report_tns -max > $report
 report_checks -path_delay max -scenes slow -format slack_only >> $report
 report_checks -path_delay min -scenes fast -format slack_only >> $report

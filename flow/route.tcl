@@ -1,9 +1,9 @@
 source flow/kit.tcl
 
-read_db build/backend/cts.odb
+read_db [setting backend_dir]/cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/hilsa_zb_func.sdc
-file mkdir build/backend/reports
+file mkdir [setting backend_dir]/reports
 
 # global route
 # signals and clocks stay on Metal2 to Metal5; the lower layers are derated most, since the
@@ -14,20 +14,26 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file build/backend/reports/route_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file [setting backend_dir]/reports/route_congestion.rpt -verbose
+if {[llength [setting crossing_limit]]} {
+  check_crossings [setting crossing_limit] [setting backend_dir]/reports/route_crossings.rpt
+}
 estimate_parasitics -global_routing
 puts "route: global route, setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 
 # repair with wire estimates from the routes
-repair_design
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_design {*}[setting route_design_margins]
+repair_timing -setup -setup_margin [setting route_setup_margin] -repair_tns 100
+repair_timing -hold -hold_margin [setting route_hold_margin]
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file build/backend/reports/route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file [setting backend_dir]/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "route: after repair, setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+if {[llength [setting net_estimates]]} {
+  write_net_estimates [setting backend_dir]/[setting net_estimates]
+}
 
 # fill cells
 # plain fill only, since the kit's decap cells break M1.b beside other cells
@@ -35,27 +41,27 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # detailed route
-detailed_route -output_drc build/backend/reports/route_drc.rpt -output_maze build/backend/reports/route_maze.log \
+detailed_route -output_drc [setting backend_dir]/reports/route_drc.rpt -output_maze [setting backend_dir]/reports/route_maze.log \
   -verbose 1
 
-write_db build/backend/route_detailed.odb
+write_db [setting backend_dir]/route_detailed.odb
 
 # antennas that the detailed routes break
 # one round of diodes on the routed nets; a repair on the global routes ran for over
 # 13 minutes without an end
-if {[check_antennas -report_file build/backend/reports/route_antennas.rpt]} {
+if {[check_antennas -report_file [setting backend_dir]/reports/route_antennas.rpt]} {
   remove_fillers
   repair_antennas sg13g2_antennanp -diode_only -iterations 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc build/backend/reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc [setting backend_dir]/reports/route_drc.rpt -verbose 1
 }
-check_antennas -report_file build/backend/reports/route_antennas.rpt
+check_antennas -report_file [setting backend_dir]/reports/route_antennas.rpt
 global_connect
 
 # routed database and its parasitics, for the repair stage
-write_db build/backend/routed.odb
+write_db [setting backend_dir]/routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/backend/routed.spef
+write_spef [setting backend_dir]/routed.spef
 report_design_area

@@ -1,7 +1,7 @@
 source flow/kit.tcl
 source flow/db_procs.tcl
 
-set placed_db build/flow/5_place.odb
+set placed_db [setting flow_dir]/5_place.odb
 if {[info exists ::env(PLACED_DB)]} {
   set placed_db $::env(PLACED_DB)
 }
@@ -60,6 +60,7 @@ proc clock_source {flop} {
 set domains {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   set source [clock_source $inst]
   if {$source eq ""} {
     error "[$inst getName] has no clock from a port"
@@ -253,4 +254,4 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-write_db build/backend/scan.odb
+write_db [setting backend_dir]/scan.odb

@@ -16,7 +16,7 @@ if {[info exists ::env(SPEF_SLOW)]} {
   estimate_parasitics -placement
 }
 
-set report build/backend/reports/${stage}_$mode.rpt
+set report [setting backend_dir]/reports/${stage}_$mode.rpt
 file mkdir [file dirname $report]
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]

@@ -118,12 +118,20 @@ set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
 set flop_spread [expr {[tcl::mathfunc::max {*}[dict values $flop_times]] - [tcl::mathfunc::min {*}[dict values $flop_times]]}]
 puts [format "clock tree at %s: %d flop and %d macro clock pins" $corner [dict size $flop_times] [dict size $macro_times]]
 
-set check [format "insertion delay %.3f ns, limit 3.0" $insertion]
-if {$insertion <= 3.0} { pass $check } else { miss $check }
-set check [format "skew %.3f ns over every sink, limit 0.6" $skew]
-if {$skew <= 0.6} { pass $check } else { miss $check }
-set check [format "flop spread %.3f ns, budget 0.3" $flop_spread]
-if {$flop_spread <= 0.3} { pass $check } else { miss $check }
+# the requirement's limits, or a stage's tighter bars where they are given
+proc limit {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set insertion_limit [limit INSERTION_LIMIT 3.0]
+set skew_limit [limit SKEW_LIMIT 0.6]
+set spread_limit [limit SPREAD_LIMIT 0.3]
+
+set check [format "insertion delay %.3f ns, limit %s" $insertion $insertion_limit]
+if {$insertion <= $insertion_limit} { pass $check } else { miss $check }
+set check [format "skew %.3f ns over every sink, limit %s" $skew $skew_limit]
+if {$skew <= $skew_limit} { pass $check } else { miss $check }
+set check [format "flop spread %.3f ns, budget %s" $flop_spread $spread_limit]
+if {$flop_spread <= $spread_limit} { pass $check } else { miss $check }
 
 # insertion to the four corner regions of the die
 set die [$block getDieArea]
@@ -185,6 +193,7 @@ proc gate_flops {net} {
 set lead_window [expr {$corner eq "slow" ? {0.25 0.35} : {0.0 0.6}}]
 lassign $lead_window lead_low lead_high
 set leads {}
+set group_means {}
 dict for {iterm time} $macro_times {
   set gate [gate_of $iterm]
   if {$gate eq ""} {
@@ -207,6 +216,18 @@ dict for {iterm time} $macro_times {
   set lead [expr {$flop_sum / $flop_count - $time}]
   set check [format "%-44s leads %4d flops of %s by %.3f ns, window %.2f to %.2f" $name $flop_count [$gate getName] $lead $lead_low $lead_high]
   if {$lead >= $lead_low && $lead <= $lead_high} { pass $check } else { miss $check }
+  dict set group_means $gate [expr {$flop_sum / $flop_count}]
+}
+
+# a port group whose flops come early takes its macro pins below the earliest flop, so its
+# flop mean must lie close to the latest flop
+if {[info exists ::env(GROUP_LIMIT)] && $corner eq "slow"} {
+  set latest_flop [tcl::mathfunc::max {*}[dict values $flop_times]]
+  dict for {gate mean} $group_means {
+    set gap [expr {$latest_flop - $mean}]
+    set check [format "port group %-40s flop mean %.3f ns, %.3f ns before the latest flop, limit %s" [$gate getName] $mean $gap $::env(GROUP_LIMIT)]
+    if {$gap <= $::env(GROUP_LIMIT)} { pass $check } else { miss $check }
+  }
 }
 
 puts "clock tree at $corner: $misses misses"

@@ -39,13 +39,20 @@ proc gating_of {flop} {
   return undriven
 }
 
+# a spare flop waits with its clock pin on a tie cell and is counted apart; once an
+# edit has given it a clock, it counts like any other flop
 set counts {}
 set free {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [is_gate $inst]} continue
   if {[$inst findITerm CLK] eq "NULL"} continue
   set kind [gating_of $inst]
+  if {[string match spare_* [$inst getName]] && $kind eq "logic sg13g2_tielo"} {
+    incr spares
+    continue
+  }
   dict incr counts [lindex $kind 0]
   if {$kind ne "gate"} {
     lappend free "[$inst getName] ($kind)"
@@ -63,6 +70,9 @@ if {!$total} {
 set gated [expr {[dict exists $counts gate] ? [dict get $counts gate] : 0}]
 set share [expr {100.0 * $gated / $total}]
 puts [format "gating: %d of %d flops behind a clock gate, %.2f%%, limit at least 95%%" $gated $total $share]
+if {$spares} {
+  puts "gating: spare flops $spares apart, clock pins tied low"
+}
 foreach name [lsort $free] {
   puts "  free running: $name"
 }

@@ -27,8 +27,21 @@ def chain_lengths(scan_log):
     return [lengths[chain] for chain in range(CHAINS)]
 
 
+# a spare flop waits with its clock pin on a tie-low cell, outside the chains, and is counted
+# apart; once an edit has given it a clock, it counts like any other scan flop
 def scan_flops(netlist):
-    return len(re.findall(r"^\s*sg13g2_sdf\w+\s", Path(netlist).read_text(), re.M))
+    text = Path(netlist).read_text()
+    count = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text, re.M))
+    cells = re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+    if len(cells) != count:
+        raise CheckError(f"{netlist} has {count} scan flops, of which {len(cells)} parse")
+    tied_low = set(re.findall(r"^\s*sg13g2_tielo\s+\S+\s*\(\s*\.L_LO\(([^()]*?)\s*\)\s*\);", text, re.M))
+    spares = 0
+    for name, pins in cells:
+        clock = re.search(r"\.CLK\(([^()]*?)\s*\)", pins)
+        if name.lstrip("\\").startswith("spare_") and clock and clock.group(1) in tied_low:
+            spares += 1
+    return count - spares, spares
 
 
 def main():
@@ -52,7 +65,7 @@ def main():
             if not Path(path).exists():
                 raise CheckError(f"missing input {path}")
         lengths = chain_lengths(args.scan_log)
-        flops = scan_flops(args.netlist)
+        flops, spares = scan_flops(args.netlist)
         if flops != sum(lengths):
             raise CheckError(f"the netlist has {flops} scan flops and the chains {sum(lengths)}")
 
@@ -80,7 +93,8 @@ def main():
         print(f"SCAN SHIFT FAIL: {error}")
         return 1
 
-    lines = [f"netlist {args.netlist_name}, {flops} scan flops, chain lengths from {args.scan_log}", "",
+    spare_note = f" and {spares} spare flops apart" if spares else ""
+    lines = [f"netlist {args.netlist_name}, {flops} scan flops{spare_note}, chain lengths from {args.scan_log}", "",
              f"{'chain':<8}{'clock':<10}{'expected':>10}{'measured':>10}  result"]
     chain_failures = 0
     for chain in range(CHAINS):
