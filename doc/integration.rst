@@ -435,6 +435,13 @@ Its views are under views_1.1/, beside release 1.0's under views/, and are built
 
 The six new flops join the scan chains, which are 981 flops long for chains 0 to 3, 980 for chains 4 to 6, 979 for chain 7 and 354 for chain 8 (``hclk``).
 
+Revision B (release 2.0)
+------------------------
+
+Revision B is a new layout of release 1.1's function on the same die, pins, supply taps, clocks and port budgets, so the chip needs no change for it beyond its own views.
+
+It carries 70 clusters of spare cells on a grid over the rows, with extra clusters in the central channel and under the AHB corner, so that every logic cell lies within about 200 um of a cluster. Each cluster holds an inverter, a buffer, NAND2, NOR2, AOI21, OAI21, XNOR2, MUX2 and a scan flop, named ``spare_<cluster>_<kind>``, with every input on a tie-low cell and every output open. The spare flops have their clock and reset pins tied low and are in no scan chain. Spares serve a metal-only change on a control or decision net: a few tens of gates and one or two flops within a unit. A change inside the one-cycle compare-and-forward loop of the lanes, such as release 1.1's less-or-equal test (about 120 XOR and XNOR gates beside the forwarded bits), needs a base-layer change, because a spare cell 200 um away adds more wire to that loop than its slack allows. The spare cells are part of the cell count and of the idle power.
+
 Chip requirements
 -----------------
 

@@ -100,63 +100,70 @@ proc plan_crossings {macro_name pin_pattern strip_pattern buffer_cell} {
   return $count
 }
 
-# global-route length of each crossing segment against its Manhattan length
-proc check_crossings {limit report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![string match crossing_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+# late input cones
+# a gate enable that a late input port decides is pulled next to that port, since the
+# placer sets the cone beside its early state inputs, across the core from the port
+proc cone_cells {start_net end_net depth} {
+  set forward {}
+  set frontier [list $start_net]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $forward $inst]} continue
+        dict set forward $inst 1
+        set output [output_of $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
       }
     }
+    set frontier $next
   }
-  if {![llength $nets]} {
-    error "crossing: no crossing buffers in the database"
-  }
-  set channel [open $report w]
-  set worst 0.0
-  set misses 0
-  foreach net $nets {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [center_dbu [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
+  set cone {}
+  set frontier [list $end_net]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {![dict exists $forward $inst] || [dict exists $cone $inst]} continue
+      dict set cone $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
     }
-    set manhattan [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set length [global_route_length $net [file rootname $report]_length.rpt]
-    set ratio [expr {$length / max($manhattan, 1.0)}]
-    set worst [expr {max($worst, $ratio)}]
-    set verdict ok
-    if {$ratio > $limit} {
-      set verdict MISS
-      incr misses
-    }
-    puts $channel [format "%-48s manhattan %7.1f um global route %7.1f um ratio %.2f %s" [$net getName] $manhattan $length $ratio $verdict]
+    set frontier $next
   }
-  close $channel
-  puts [format "crossing: %d segments, worst global-route length %.2f times Manhattan, %d over %.2f" \
-    [llength $nets] $worst $misses $limit]
-  if {$misses} {
-    error "crossing: $misses segments longer than $limit times their Manhattan length (see $report)"
-  }
+  dict keys $cone
 }
 
-proc global_route_length {net file} {
-  file delete $file
-  report_wire_length -net [$net getName] -global_route -file $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  foreach line [split $text "\n"] {
-    if {[regexp {^grt:\s+\S+\s+([0-9.]+)\s} $line -> length]} {
-      return $length
-    }
+proc pull_cone {port endpoint pin inward} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set inst [$block findInst $endpoint]
+  if {$bterm eq "NULL" || $inst eq "NULL"} {
+    error "cone: no port $port or no instance $endpoint"
   }
-  error "crossing: unparsed wire length report for [$net getName]: $text"
+  set cells [cone_cells [$bterm getNet] [[$inst findITerm $pin] getNet] 16]
+  if {![llength $cells]} {
+    error "cone: no path from $port to $endpoint/$pin"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {$x > ([$die xMin] + [$die xMax]) / 2 ? $x - $inward * $dbu : $x + $inward * $dbu}]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "cone: %d cells from %s to %s/%s moved to %.0f %.0f um" [llength $cells] $port $endpoint $pin \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

@@ -86,6 +86,67 @@ foreach gate $gates {
   }
 }
 
+# split gates
+# a gate whose flops lie in two groups far apart gets a copy on the same clock and enables
+# for the smaller group, since a gate at their centroid reaches both across the core and
+# the tree builder then clones its buffer onto the gate's own weak output
+proc split_gate {gate distance} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [[gated_net $gate] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [is_gate [$iterm getInst]]} {
+      return ""
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 16} {
+    return ""
+  }
+  set best ""
+  foreach axis {0 1} {
+    set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [location $iterm] $axis] $iterm}]]
+    for {set index 8} {$index <= [llength $keyed] - 8} {incr index} {
+      set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+      if {$best eq "" || $gap > [lindex $best 0]} {
+        set best [list $gap $axis $index $keyed]
+      }
+    }
+  }
+  lassign $best gap axis index keyed
+  if {$gap < $distance * $::dbu} {
+    return ""
+  }
+  set low [lmap entry [lrange $keyed 0 [expr {$index - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $keyed $index end] {lindex $entry 1}]
+  set moved [expr {[llength $low] < [llength $high] ? $low : $high}]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy"]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block "[[gated_net $gate] getName]_copy"]
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "cts: %s split, %d of %d flops on a copy across a gap of %.0f um" [$gate getName] \
+    [llength $moved] [llength $loads] [expr {$gap / double($::dbu)}]]
+  return $copy
+}
+
+if {[llength [setting split_distance]]} {
+  foreach gate $gates {
+    set copy [split_gate $gate [setting split_distance]]
+    if {$copy ne ""} {
+      lappend gates $copy
+    }
+  }
+}
+
 # gate placement
 # a gate goes to the centroid of the flop and macro pins that it drives
 set macro_gates {}
@@ -102,6 +163,31 @@ foreach gate $gates {
   $gate setPlacementStatus PLACED
 }
 puts "cts: [llength $gates] clock gates placed, [dict size $macro_gates] of them for macro port groups"
+
+# enable buffers
+# the placement repair buffered each gate's enable toward the gate's place then, so once the
+# gates have moved those buffers are taken out, and the repair after the tree buffers the
+# enables again toward where the gates now stand
+if {[setting rebuffer_enables]} {
+  set enable_buffers {}
+  foreach gate $gates {
+    set net [[$gate findITerm GATE] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+          [[$driver getInst] isDoNotTouch]} break
+      set buffer [$driver getInst]
+      if {[$buffer getName] ni $enable_buffers} {
+        lappend enable_buffers [$buffer getName]
+      }
+      set net [[lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    }
+  }
+  if {[llength $enable_buffers]} {
+    remove_buffers {*}$enable_buffers
+  }
+  puts "cts: [llength $enable_buffers] buffers taken off the gate enables"
+}
 
 # points clear of the macros
 # a tree buffer that falls on a macro or its halo moves north or south into the nearest
@@ -307,7 +393,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 \
+  -distance_between_buffers [setting cts_buffer_distance] \
   -apply_ndr none
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
 

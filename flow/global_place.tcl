@@ -16,6 +16,11 @@ if {[llength [setting crossings]]} {
   plan_crossings {*}[setting crossings]
 }
 
+# cones of late inputs
+foreach cone [setting late_cones] {
+  pull_cone {*}$cone
+}
+
 # the timing-driven placer keeps the buffers of its own repair, which need their supplies
 global_connect
 

@@ -10,11 +10,15 @@ dict set settings wire_rc {}
 # placement
 dict set settings spares {}
 dict set settings crossings {}
+dict set settings late_cones {}
 
 # back end
 dict set settings backend_dir build/backend
 
 # clock tree
+dict set settings cts_buffer_distance 400
+dict set settings rebuffer_enables 0
+dict set settings split_distance {}
 dict set settings lead_target 0.34
 dict set settings lead_fast_min 0.15
 dict set settings cts_setup_margin 0.05

@@ -5,7 +5,8 @@ B_FLOW := $(B_DIR)/flow
 B_BACKEND := $(B_DIR)/backend
 B_CONFIG := signoff/hilsa_zb_b.toml
 B_OPENROAD := REVISION=b openroad -exit -no_init -threads 8
-B_SETTINGS := flow/db_procs.tcl flow/revision_b.tcl flow/spare_procs.tcl flow/crossing_procs.tcl scripts/wire_fit/net_estimates.tcl
+B_PLACE_PROCS := flow/db_procs.tcl flow/spare_procs.tcl flow/crossing_procs.tcl
+B_ROUTE_PROCS := flow/crossing_checks.tcl scripts/wire_fit/net_estimates.tcl
 
 .PHONY: b-synth b-floorplan b-place b-scan b-cts b-route b-gds b-ci-flow
 
@@ -23,6 +24,21 @@ $(B_DIR)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# a stage's checksum takes the settings file only up to the section of the first later stage,
+# so that a setting of the tree or routing does not redo placement; a renamed section
+# heading takes the whole file, which redoes more, never less
+define b_settings
+$(B_DIR)/settings/$(1).tcl: flow/revision_b.tcl FORCE
+	@mkdir -p $$(@D)
+	@awk '/^# $(2)$$$$/ {stop = 1} !stop' $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call b_settings,floorplan,placement))
+$(eval $(call b_settings,place,back end))
+$(eval $(call b_settings,scan,clock tree))
+$(eval $(call b_settings,cts,routing))
+$(eval $(call b_settings,route,end of settings))
+
 define b_stage
 @mkdir -p $(B_DIR)/logs $(B_DIR)/reports
 @start=$$(date +%s); $(3) $(B_OPENROAD) $(1) > $(B_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(B_DIR)/logs/$(2).log; exit 1; }; \
@@ -34,31 +50,31 @@ $(B_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call b_checksums,2_floorplan,$(B_FLOW)/1_synth.v flow/floorplan.tcl flow/kit.tcl $(B_SETTINGS) $(FLOW_SDC)))
+$(eval $(call b_checksums,2_floorplan,$(B_FLOW)/1_synth.v flow/floorplan.tcl flow/kit.tcl $(B_DIR)/settings/floorplan.tcl $(FLOW_SDC)))
 $(B_FLOW)/2_floorplan.odb: $(B_DIR)/2_floorplan.sha
 	$(call b_stage,flow/floorplan.tcl,2_floorplan)
 
-$(eval $(call b_checksums,3_grid,$(B_FLOW)/2_floorplan.odb flow/grid.tcl flow/kit.tcl $(B_SETTINGS)))
+$(eval $(call b_checksums,3_grid,$(B_FLOW)/2_floorplan.odb flow/grid.tcl flow/kit.tcl $(B_DIR)/settings/floorplan.tcl))
 $(B_FLOW)/3_grid.odb: $(B_DIR)/3_grid.sha
 	$(call b_stage,flow/grid.tcl,3_grid)
 
 # global placement, then the spare clusters on their grid
-$(eval $(call b_checksums,4_gplace,$(B_FLOW)/3_grid.odb flow/global_place.tcl flow/kit.tcl $(B_SETTINGS) $(FLOW_SDC)))
+$(eval $(call b_checksums,4_gplace,$(B_FLOW)/3_grid.odb flow/global_place.tcl flow/kit.tcl $(B_PLACE_PROCS) $(B_DIR)/settings/place.tcl $(FLOW_SDC)))
 $(B_FLOW)/4_gplace.odb: $(B_DIR)/4_gplace.sha
 	$(call b_stage,flow/global_place.tcl,4_gplace)
 	@grep '^spares:' $(B_DIR)/logs/4_gplace.log
 
-$(eval $(call b_checksums,5_place,$(B_FLOW)/4_gplace.odb flow/place.tcl flow/kit.tcl $(B_SETTINGS) $(FLOW_SDC)))
+$(eval $(call b_checksums,5_place,$(B_FLOW)/4_gplace.odb flow/place.tcl flow/kit.tcl $(B_PLACE_PROCS) $(B_DIR)/settings/place.tcl $(FLOW_SDC)))
 $(B_FLOW)/5_place.odb: $(B_DIR)/5_place.sha
 	@mkdir -p $(B_FLOW)/reports
 	$(call b_stage,flow/place.tcl,5_place)
 
-$(eval $(call b_checksums,scan,$(B_FLOW)/5_place.odb flow/scan.tcl flow/kit.tcl $(B_SETTINGS) $(DB_PROCS) $(MODE_SDC)))
+$(eval $(call b_checksums,scan,$(B_FLOW)/5_place.odb flow/scan.tcl flow/kit.tcl $(B_DIR)/settings/scan.tcl $(DB_PROCS) $(MODE_SDC)))
 $(B_BACKEND)/scan.odb: $(B_DIR)/scan.sha
 	@mkdir -p $(B_BACKEND)
 	$(call b_stage,flow/scan.tcl,scan,PLACED_DB=$(B_FLOW)/5_place.odb)
 
-$(eval $(call b_checksums,cts,$(B_BACKEND)/scan.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl $(B_SETTINGS) $(DB_PROCS) \
+$(eval $(call b_checksums,cts,$(B_BACKEND)/scan.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl $(B_DIR)/settings/cts.tcl $(DB_PROCS) \
   $(TIMING_PROCS) flow/clock_procs.tcl $(MODE_SDC)))
 $(B_BACKEND)/cts.odb: $(B_DIR)/cts.sha
 	$(call b_stage,flow/cts.tcl,cts)
@@ -69,7 +85,7 @@ $(B_BACKEND)/cts.odb: $(B_DIR)/cts.sha
 	$(call b_stage,flow/timing.tcl,cts_timing_bist,DB=$@ STAGE=cts MODE=bist)
 	@grep -h '^timing ' $(B_DIR)/logs/cts_timing_*.log
 
-$(eval $(call b_checksums,route,$(B_BACKEND)/cts.odb flow/route.tcl flow/kit.tcl $(B_SETTINGS) $(MODE_SDC)))
+$(eval $(call b_checksums,route,$(B_BACKEND)/cts.odb flow/route.tcl flow/kit.tcl $(B_ROUTE_PROCS) $(B_DIR)/settings/route.tcl $(MODE_SDC)))
 $(B_BACKEND)/routed.odb: $(B_DIR)/route.sha
 	$(call b_stage,flow/route.tcl,route)
 
@@ -105,4 +121,80 @@ b-route-checks: $(B_BACKEND)/routed_slow.spef
 	python3 scripts/wire_fit/tail_check.py $(B_BACKEND)/net_estimates.csv $(B_ROUTE_CHECKS)/net_loads.csv \
 	  > $(B_ROUTE_CHECKS)/tail_check.log 2>&1 || status=1; \
 	grep -h '^tail check' $(B_ROUTE_CHECKS)/tail_check.log; \
+	if [ ! -s $(B_BACKEND)/reports/route_crossings.rpt ]; then echo "crossing: no report"; status=1; \
+	elif grep -q MISS $(B_BACKEND)/reports/route_crossings.rpt; then grep MISS $(B_BACKEND)/reports/route_crossings.rpt; status=1; \
+	else echo "crossing: $$(wc -l < $(B_BACKEND)/reports/route_crossings.rpt) segments within the limit"; fi; \
 	exit $$status
+
+# the final database of revision B, its parasitics, GDS and hand-off views
+B_FINAL_INPUT ?= $(B_BACKEND)/routed.odb
+
+.PHONY: b-final b-gds b-views
+
+b-final: $(B_BACKEND)/final.odb
+b-gds: $(B_BACKEND)/hilsa_zb.gds
+
+$(eval $(call b_checksums,finish,$(B_FINAL_INPUT) flow/finish.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl))
+$(B_BACKEND)/final.odb: $(B_DIR)/finish.sha
+	$(call b_stage,flow/finish.tcl,finish,DB_IN=$(B_FINAL_INPUT) LAYOUT_DIR=$(B_BACKEND))
+
+$(eval $(call b_checksums,gds,$(B_BACKEND)/final.odb flow/gds.py))
+$(B_BACKEND)/hilsa_zb.gds: $(B_DIR)/gds.sha
+	@echo "revision B: gds"
+	@klayout -b -r flow/gds.py -rd def_file=$(B_BACKEND)/hilsa_zb.def -rd gds_file=$@ \
+	  -rd lef_files="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" > $(B_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(B_DIR)/logs/gds.log; exit 1; }
+
+B_VIEWS := $(B_BACKEND)/views
+
+define b_views_session
+@echo "views: revision B $(2)"
+@start=$$(date +%s); $(3) DB=$(B_BACKEND)/final.odb VIEWS_DIR=$(B_VIEWS) $(BACKEND_OPENROAD) $(1) \
+  > $(B_VIEWS)/logs/$(2).log 2>&1 || { tail -n 30 $(B_VIEWS)/logs/$(2).log; exit 1; }; \
+  echo "views: revision B $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+b-views: $(B_BACKEND)/hilsa_zb.gds
+	@mkdir -p $(B_VIEWS)/logs
+	@cd $(B_VIEWS) && rm -f $(HANDOFF_VIEWS)
+	@cp $(B_BACKEND)/hilsa_zb.gds $(B_BACKEND)/hilsa_zb.v $(B_VIEWS)
+	$(call b_views_session,flow/views.tcl,slow,CORNER=slow)
+	$(call b_views_session,flow/views.tcl,typ,CORNER=typ)
+	$(call b_views_session,flow/views.tcl,fast,CORNER=fast)
+	$(call b_views_session,flow/views_sdc.tcl,func,MODE=func)
+	$(call b_views_session,flow/views_sdc.tcl,shift,MODE=shift)
+	$(call b_views_session,flow/views_sdc.tcl,bist,MODE=bist)
+	@cd $(B_VIEWS) && missing=$$(for view in $(HANDOFF_VIEWS); do [ -s $$view ] || echo $$view; done); \
+	  if [ -n "$$missing" ]; then echo "views: missing or empty in $(B_VIEWS):" $$missing; exit 1; fi; \
+	  ls -l $(HANDOFF_VIEWS)
+
+# every own check on revision B's final database, the patched RTL and bench, and its views
+B_CHECKS_DIR := $(B_DIR)/checks
+B_CURRENT_DIR ?= build/signoff/hilsa_zb_b/ir
+B_CHECK_SETTINGS = CHECKS_DIR=$(B_CHECKS_DIR) \
+  CHECKS_RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+  FINAL_DB=$(B_BACKEND)/final.odb FINAL_SPEF=$(B_BACKEND)/hilsa_zb.spef \
+  BACKEND_CHECKS_LAYOUT=$(B_BACKEND) BACKEND_CHECKS_LOGS=$(B_CHECKS_DIR)/backend \
+  BACKEND_CHECKS_REPORTS=$(B_CHECKS_DIR)/backend \
+  SCAN_SIM_DB=$(B_BACKEND)/final.odb SCAN_LOG=$(B_DIR)/logs/scan.log \
+  POWER_DB=$(B_BACKEND)/final.odb POWER_SPEF=$(B_BACKEND)/hilsa_zb.spef \
+  POWER_REPORTS_DIR=$(B_CHECKS_DIR)/power_reports POWER_REPORTS_SPEF=$(B_BACKEND)/after_typ.spef \
+  IR_SPEF=$(B_BACKEND)/after_typ.spef CURRENT_DIR=$(B_CURRENT_DIR) \
+  BIST_SIM_NETLIST=$(B_BACKEND)/hilsa_zb.v BIST_ID=$(ECO_ID) \
+  VIEWS_CHECK_VIEWS=$(B_VIEWS) VIEWS_CHECK_DB=$(B_BACKEND)/final.odb
+
+.PHONY: b-own-checks
+
+b-own-checks: eco-src
+	@for file in $(B_BACKEND)/final.odb $(B_BACKEND)/hilsa_zb.spef $(B_BACKEND)/hilsa_zb.v $(B_BACKEND)/hilsa_zb.gds \
+	  $(addprefix $(B_VIEWS)/,$(HANDOFF_VIEWS)); do \
+	  [ -s $$file ] || { echo "b-own-checks: $$file is missing"; exit 1; }; done
+	@mkdir -p $(B_CHECKS_DIR)
+	$(MAKE) -k -o $(B_BACKEND)/hilsa_zb.gds $(B_CHECK_SETTINGS) $(OWN_CHECKS)
+
+# pictures of revision B, with the spare clusters and the strip crossings marked
+runs/revision_b_placed.png: $(B_FLOW)/5_place.odb scripts/spare_picture.py
+	klayout -zz -r scripts/spare_picture.py -rd layout=$(B_FLOW)/5_place.def -rd picture=$@
+
+runs/revision_b_routed.png: $(B_BACKEND)/final.odb scripts/spare_picture.py
+	klayout -zz -r scripts/spare_picture.py -rd layout=$(B_BACKEND)/hilsa_zb.def -rd picture=$@

@@ -2,6 +2,7 @@
 source flow/spare_procs.tcl
 source flow/db_procs.tcl
 source flow/crossing_procs.tcl
+source flow/crossing_checks.tcl
 source scripts/wire_fit/net_estimates.tcl
 
 # synthesis and floorplan
@@ -45,10 +46,17 @@ dict set settings spares {280 220 {{600 920} {880 920} {1720 700} {1720 920} {20
 # depth strip, each through a buffer in the strip's nearest gap
 dict set settings crossings {u_buf1.u_coarse.u_macro {B_ADDR|B_DIN|B_BM|B_MEN|B_WEN|B_REN} u_buf1.u_depth?.u_macro sg13g2_buf_4}
 
+# pix_ready arrives 4.35 ns into the cycle and decides the readout gate's enable, whose
+# cone the placer sets beside the readout's state in the west; it goes beside the east pins
+dict set settings late_cones {{pix_ready u_readout.u_gate.u_cell GATE 200}}
+
 # back end
 dict set settings backend_dir build/b/backend
 
 # clock tree
+dict set settings cts_buffer_distance 400
+dict set settings rebuffer_enables 1
+dict set settings split_distance 600
 dict set settings lead_target 0.30
 dict set settings lead_fast_min 0.03
 dict set settings cts_setup_margin 0.05
