@@ -184,34 +184,34 @@ The plan for revision B (:doc:`plan`, Revision B) was worked through against the
      - high
      - The single signal and clock values are fitted as well as the per-layer values. The bar is on the tail: every net within 15% of a slew or capacitance limit at sign-off had at least 0.8 of its extracted capacitance in the last repair before detailed routing, and the electrical and clock-pin slew checks pass on the routed database before any later stage.
      - the calibration record with the fitted values; the tail list on revision B's routed database; ``signoff run --only electrical,clocks`` on the routed database before any later stage
-     - open
+     - open: the fit is recorded (runs/wire_calibration.rst); on the second routed database 4 of 6 nets near a limit had estimates below 0.8 and the electrical check failed 4 of 28 items (runs/revision_b_flow.rst)
    * - D2
      - 1.5% of about 30,300 cells is about 50 clusters of nine, which only just covers 200 um at average density, and the extra clusters in the channel and the AHB corner need about 69. Release 1.1 used 120 XOR and XNOR gates in the lanes and the coarse test, against about 32 XNOR2 spares in the channel, and one extra load beside each forwarded bit already cost 0.11 to 0.16 ns of the loop.
      - high
      - Spares serve a change of a few tens of gates and one or two flops on a control or decision net, and a change inside the one-cycle loop needs a base-layer change. About 2% of the logic cells are spares, in about 70 clusters.
      - the spare list and grid check (distance from every logic cell to its nearest cluster), and the layout picture with the spares marked
-     - open
+     - passed on the placed database: 70 clusters, every logic cell within 180.4 um (runs/revision_b_flow.rst, runs/revision_b_placed.png); the final database not yet checked
    * - D3
      - With a lead of 0.30 ns, a flop spread of 0.29 ns and a port group whose flops are the earliest, skew is 0.59 ns, over a bar of 0.57 ns, and a lead of 0.34 ns gives 0.63 ns, over the requirement. Revision A asked for at least 0.15 ns of lead at fast, where it measured 0.081 to 0.214 ns and the specification asks only for a positive lead.
      - high
      - Each port group's flop mean lies within 0.22 ns of the latest flop, so the spread stays within 0.27 ns. The lead at typical and fast need only be positive.
      - the clock-tree check at three corners on the routed database before any later stage
-     - open
+     - open: on the second routed database insertion 2.803 ns, skew 0.659 ns and spread 0.434 ns at slow, 22 of 44 macro pins outside the lead window (runs/revision_b_flow.rst)
    * - D4
      - Comparing revision A's placement hash in CI adds about 9.5 minutes to revision B's own flow and takes CI to 25 to 35 minutes, yet covers 3 of 23 databases. Revision B's changes (tree settings, corner scaling in shared procedures) touch the later ones, and the release 2.0 run builds revision B only, so a slip in revision A's tree database would first show when a metal change to revision A parts starts.
      - high
      - CI compares revision A's floorplan and grid hashes and a SHA-256 of every file and setting that its later stages read. When that digest changes, revision A is rebuilt from an empty build folder through the depth-test ECO, and its stage hashes must match before the next release.
      - CI's digest comparison, seen to fail once on a changed script; the recorded rebuild of revision A with its stage hashes
-     - open
+     - open: the digest check is in CI and failed on the changed scripts; the rebuild of revision A through the depth-test ECO with the present scripts is still to run
    * - D5
      - A spare flop with its clock pin on a tie cell makes the gating check exit 1, since it traces the pin to ``sg13g2_tielo``, and the scan-shift check requires every ``sg13g2_sdf*`` cell to be in a chain, so about 70 spare flops fail it.
      - medium
      - The two checks count spare flops apart by name. Spare flops are not dont_touch.
      - both checks on revision B's final netlist
-     - open
+     - open: both checks count spares apart and were seen unchanged on revision A's layout; not yet run on revision B's final netlist
    * - D6
      - Port B of the set 1 coarse macro takes its address from the fine walk's rewrite address or the readout's clear address, both north of the set 1 depth strip, so holding the multiplexer beside the macro makes 17 input nets cross the strip instead of 8 outputs. Revision A's worst such net ran from y = 658 um to y = 223 um over 1,181 um.
      - medium
      - The crossing nets take a planned path through a gap of the strip, with drivers sized for their length, and their routed length at global route is checked against their Manhattan length.
      - the global-route length check, and the worst paths into the set 1 coarse macro at slow
-     - open
+     - passed on the second routed database: every one of the 64 crossing segments is within 1.14 times its Manhattan length at global route, the worst path into the port B registers keeps +2.486 ns at slow through its crossing buffer and the worst into the port B pins +6.568 ns (runs/revision_b_flow.rst); to be confirmed on the signed-off layout

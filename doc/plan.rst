@@ -423,7 +423,7 @@ Port B of each coarse macro takes its address from the fine walk's rewrite addre
 Clock tree
 ~~~~~~~~~~
 
-The tree keeps revision A's structure (root in the central channel, gates near the root of each unit and port group) and is built with the fitted clock values. Macro clock pins lead their port group's flops by 0.3 ns within 0.05 ns at slow and by a positive margin at typical and fast. With a lead of 0.30 ns and flops that spread by 0.29 ns, a port group whose flops are the earliest would give 0.59 ns of skew, over the 0.57 ns bar, so each port group's flop mean must lie within 0.22 ns of the latest flop, which holds the spread to 0.27 ns. On the routed database, before any later stage, insertion is at most 2.85 ns and skew at most 0.57 ns at slow and every macro lead is in its window. A later stage may still correct what routing changed, and its record names each fix and its cause.
+The tree keeps revision A's structure (root in the central channel, gates near the root of each unit and port group) and is built with the fitted clock values. Macro clock pins lead their port group's flops by 0.3 ns within 0.05 ns at slow and by a positive margin at typical and fast. With a lead of 0.30 ns and flops that spread by 0.29 ns, a port group whose flops are the earliest would give 0.59 ns of skew, over the 0.57 ns bar, so each port group's flop mean must lie within 0.22 ns of the latest flop, which holds the spread to 0.27 ns. On the routed database, before any later stage, insertion is at most 2.85 ns and skew at most 0.57 ns at slow and every macro lead is in its window. A later stage may still correct what routing changed, and its record names each fix and its cause. A gate whose flops lie in two groups more than 600 um apart gets a copy on the same clock and enables for the smaller group, so that no gate reaches across the core, and after the gates have moved their enables are buffered again toward their new places. The enable of the readout gate, which ``pix_ready`` decides 4.35 ns into the cycle, is built beside the east pins.
 
 Margins
 ~~~~~~~

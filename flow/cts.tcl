@@ -670,17 +670,76 @@ foreach port {clk_core hclk} {
     [tcl::mathfunc::max {*}[lmap figures [dict values $means] {lindex $figures 2}]]]
 }
 puts "cts: $added_count buffers added to balance the tree"
+
+# early leaves
+# the tree builder leaves some leaves of a wide group well ahead of the rest, and the
+# earliest flops then set the skew; such a leaf gets pads ahead of it
+if {[llength [setting leaf_spread]]} {
+  estimate_parasitics -placement
+  walk_tree
+  sta::worst_slack_cmd max
+  set leaf_pads 0
+  dict for {gate flops} $::gate_flops {
+    set mean [mean_arrival $flops slow sta_pin_matched]
+    dict for {leaf leaf_sinks} $::leaf_flops {
+      if {[dict get $::tree_gate $leaf] ne $gate} continue
+      set leaf_mean [mean_arrival $leaf_sinks slow sta_pin_matched]
+      set count [expr {int(floor(($mean - $leaf_mean - [setting leaf_spread]) / $buffer_step + 0.5))}]
+      set input [[$block findInst $leaf] findITerm A]
+      for {set index 0} {$index < $count} {incr index} {
+        add_delay sg13g2_buf_2 [$input getNet] [list $input]
+        incr leaf_pads
+      }
+    }
+  }
+  puts "cts: $leaf_pads pads ahead of early leaves"
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 write_db [setting backend_dir]/cts_balanced.odb
 
 # timing repair
+# the gates have moved since the scan stage buffered scan_en and test_mode, and the repair
+# leaves a constant net alone, so the two are released for the electrical repair
+if {[setting repair_test_nets]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design
+if {[setting repair_test_nets]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100
 repair_timing -hold -hold_margin [setting cts_hold_margin]
 detailed_placement
 check_placement -verbose
 global_connect
+
+# macro clock lead after the repair
+# the pads and the legalized places move the leads, so each macro clock buffer is sized
+# again for its lead on the final estimates
+if {[setting final_lead]} {
+  estimate_parasitics -placement
+  foreach gate [dict keys $macro_buffers] {
+    set macro_buffer [dict get $macro_buffers $gate]
+    set flops [flop_sinks [dict get $gate_net_of $gate]]
+    set macro_iterms [dict get $macro_pins_of $gate]
+    if {![llength $flops]} continue
+    set best ""
+    foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell [get_cells [$macro_buffer getName]] [lindex [get_lib_cells */$cell] 0]
+      set slow_lead [lead $flops $macro_iterms slow]
+      set fast_lead [lead $flops $macro_iterms fast]
+      set miss [expr {abs($slow_lead - $lead_target) + 2.0 * max(0.0, $lead_fast_min - $fast_lead)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $cell $slow_lead $fast_lead]
+      }
+    }
+    lassign $best miss cell slow_lead fast_lead
+    replace_cell [get_cells [$macro_buffer getName]] [lindex [get_lib_cells */$cell] 0]
+    puts [format "cts: %-40s final lead %.3f ns slow, %.3f ns fast, %s" [$gate getName] $slow_lead $fast_lead $cell]
+  }
+  detailed_placement
+}
 
 # every clock pin still on a net
 foreach inst [$block getInsts] {

@@ -6,6 +6,8 @@ source flow/eco_procs.tcl
 set ::stage eco
 set db_in $::env(DB_IN)
 set spef_in $::env(SPEF_IN)
+set spef_slow [expr {[info exists ::env(SPEF_SLOW)] ? $::env(SPEF_SLOW) : $spef_in}]
+set spef_fast [expr {[info exists ::env(SPEF_FAST)] ? $::env(SPEF_FAST) : $spef_in}]
 set db_out $::env(DB_OUT)
 set eco_dir $::env(ECO_DIR)
 set ::report_dir $eco_dir/reports
@@ -20,7 +22,7 @@ step_done "load"
 
 set modes {func bist shift}
 foreach mode $modes {
-  load_mode $mode $spef_in $spef_in 0
+  load_mode $mode $spef_slow $spef_fast 0
   set before($mode) [mode_summary before $mode]
   puts "eco: before $mode: $before($mode)"
 }
@@ -35,7 +37,7 @@ start_reroute
 # the global routes read back from the database miss pins of some nets, so repair_design
 # buffers on Steiner trees (RSZ-0074 otherwise), and setup is left alone, since sizing a cell
 # on those routes stops the incremental router (GRT-0703)
-load_mode func $spef_in $spef_in
+load_mode func $spef_slow $spef_fast
 est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 15
 step_done "repair_design"
@@ -44,7 +46,7 @@ step_done "repair_design"
 # each mode is read again with the routed parasitics, since repair_design left the
 # placement estimates in place
 foreach mode $modes {
-  load_mode $mode $spef_in $spef_in
+  load_mode $mode $spef_slow $spef_fast
   repair_timing -hold -hold_margin 0.03
   set mended [mend_hold]
   puts "eco: $mode hold [nanoseconds [sta::worst_slack_cmd min]] ns, $mended delay cells at endpoints left over"

@@ -16,6 +16,9 @@ dict set settings late_cones {}
 dict set settings backend_dir build/backend
 
 # clock tree
+dict set settings leaf_spread {}
+dict set settings final_lead 0
+dict set settings repair_test_nets 0
 dict set settings cts_buffer_distance 400
 dict set settings rebuffer_enables 0
 dict set settings split_distance {}
@@ -27,6 +30,7 @@ dict set settings cts_hold_margin 0.05
 # routing
 dict set settings crossing_limit {}
 dict set settings route_design_margins {}
+dict set settings antenna_rounds 1
 dict set settings route_setup_margin 0.03
 dict set settings route_hold_margin 0.03
 dict set settings net_estimates {}

@@ -105,11 +105,13 @@ B_TREE_BARS := INSERTION_LIMIT=2.85 SKEW_LIMIT=0.57 SPREAD_LIMIT=0.27 GROUP_LIMI
 
 .PHONY: b-route-checks
 
-$(B_BACKEND)/routed_slow.spef: $(B_BACKEND)/routed.odb flow/extract_corners.tcl flow/parasitics_procs.tcl
-	$(call b_stage,flow/extract_corners.tcl,route_extract,DB=$< SPEF_PREFIX=$(B_BACKEND)/routed)
+$(eval $(call b_checksums,route_extract,$(B_BACKEND)/routed.odb flow/extract_corners.tcl flow/parasitics_procs.tcl))
+$(B_BACKEND)/routed_slow.spef: $(B_DIR)/route_extract.sha
+	$(call b_stage,flow/extract_corners.tcl,route_extract,DB=$(B_BACKEND)/routed.odb SPEF_PREFIX=$(B_BACKEND)/routed)
 
 b-route-checks: $(B_BACKEND)/routed_slow.spef
 	@mkdir -p $(B_ROUTE_CHECKS)
+	@ln -sfn $(abspath $(B_BACKEND))/routed.odb $(B_ROUTE_CHECKS)/final.odb
 	@status=0; \
 	for corner in slow typ fast; do \
 	  DB=$(B_BACKEND)/routed.odb SPEF=$(B_BACKEND)/routed_$$corner.spef CORNER=$$corner $(B_TREE_BARS) \
@@ -124,10 +126,22 @@ b-route-checks: $(B_BACKEND)/routed_slow.spef
 	if [ ! -s $(B_BACKEND)/reports/route_crossings.rpt ]; then echo "crossing: no report"; status=1; \
 	elif grep -q MISS $(B_BACKEND)/reports/route_crossings.rpt; then grep MISS $(B_BACKEND)/reports/route_crossings.rpt; status=1; \
 	else echo "crossing: $$(wc -l < $(B_BACKEND)/reports/route_crossings.rpt) segments within the limit"; fi; \
+	signoff run $(B_CONFIG) -D layout=$(B_ROUTE_CHECKS) --only electrical,clocks -j $(SIGNOFF_CORES) \
+	  --out build/signoff/b_routed > $(B_ROUTE_CHECKS)/signoff.log 2>&1 || status=1; \
+	grep -h '^\(PASS\|FAIL\|SIGNOFF\)' $(B_ROUTE_CHECKS)/signoff.log; \
 	exit $$status
 
+# repair on the routed database: electrical limits, hold in every mode, antennas, on the
+# corner parasitics of the route
+$(eval $(call b_checksums,eco,$(B_BACKEND)/routed.odb $(B_BACKEND)/routed_slow.spef flow/eco.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/eco_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/repaired.odb: $(B_DIR)/eco.sha
+	$(call b_stage,flow/eco.tcl,eco,DB_IN=$(B_BACKEND)/routed.odb SPEF_IN=$(B_BACKEND)/routed_typ.spef \
+	  SPEF_SLOW=$(B_BACKEND)/routed_slow.spef SPEF_FAST=$(B_BACKEND)/routed_fast.spef DB_OUT=$@ ECO_DIR=$(B_BACKEND)/repair)
+	@grep -h '^eco: \(before\|after\)' $(B_DIR)/logs/eco.log
+
 # the final database of revision B, its parasitics, GDS and hand-off views
-B_FINAL_INPUT ?= $(B_BACKEND)/routed.odb
+B_FINAL_INPUT ?= $(B_BACKEND)/repaired.odb
 
 .PHONY: b-final b-gds b-views
 

@@ -54,6 +54,9 @@ dict set settings late_cones {{pix_ready u_readout.u_gate.u_cell GATE 200}}
 dict set settings backend_dir build/b/backend
 
 # clock tree
+dict set settings leaf_spread 0.12
+dict set settings final_lead 1
+dict set settings repair_test_nets 1
 dict set settings cts_buffer_distance 400
 dict set settings rebuffer_enables 1
 dict set settings split_distance 600
@@ -64,7 +67,8 @@ dict set settings cts_hold_margin 0.05
 
 # routing
 dict set settings crossing_limit 1.25
-dict set settings route_design_margins {-slew_margin 20 -cap_margin 20}
-dict set settings route_setup_margin 0.03
-dict set settings route_hold_margin 0.03
+dict set settings route_design_margins {-slew_margin 30 -cap_margin 30}
+dict set settings antenna_rounds 3
+dict set settings route_setup_margin 0.15
+dict set settings route_hold_margin 0.10
 dict set settings net_estimates net_estimates.csv

@@ -22,7 +22,13 @@ estimate_parasitics -global_routing
 puts "route: global route, setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 
 # repair with wire estimates from the routes
+if {[setting repair_test_nets]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design {*}[setting route_design_margins]
+if {[setting repair_test_nets]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing -setup -setup_margin [setting route_setup_margin] -repair_tns 100
 repair_timing -hold -hold_margin [setting route_hold_margin]
 global_route -start_incremental
@@ -47,9 +53,10 @@ detailed_route -output_drc [setting backend_dir]/reports/route_drc.rpt -output_m
 write_db [setting backend_dir]/route_detailed.odb
 
 # antennas that the detailed routes break
-# one round of diodes on the routed nets; a repair on the global routes ran for over
+# rounds of diodes on the routed nets, since a repair on the global routes ran for over
 # 13 minutes without an end
-if {[check_antennas -report_file [setting backend_dir]/reports/route_antennas.rpt]} {
+for {set round 0} {$round < [setting antenna_rounds] &&
+    [check_antennas -report_file [setting backend_dir]/reports/route_antennas.rpt]} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -diode_only -iterations 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -189,3 +189,43 @@ without the macros.
      - 0 router violations, 0 DRC errors
      - 940,264 standard cells (hold-area check)
      - release_1.1.rst
+   * - revision B, first tree (``make b-cts``)
+     - eco/rtl.patch on 33b4859
+     - tree stage, readout gate 1,426 um from its far flops, groups lifted to 3.7 ns
+     - -3.104
+     - -3.110
+     - +0.043 at fast
+     - not routed
+     - not run
+     - 838,474 placed (with spares)
+     - revision_b_flow.rst
+   * - revision B, readout gate split, pix_ready cone pulled east, enables buffered again
+     - eco/rtl.patch on 33b4859
+     - tree stage
+     - +0.010
+     - 0.000
+     - +0.043 at fast
+     - not routed
+     - not run
+     - 838,474 placed (with spares)
+     - revision_b_flow.rst
+   * - revision B, first route (extracted, before any later stage)
+     - eco/rtl.patch on 33b4859
+     - detailed route, clock tree 2.818 / 0.670 ns insertion / skew at slow
+     - +0.105
+     - 0.000
+     - -0.050 at fast (func), -0.051 (bist)
+     - 0
+     - 0 router violations, 16 antenna nets
+     - 947,307
+     - revision_b_flow.rst, wire_calibration.rst
+   * - revision B, second route and its repair stage
+     - eco/rtl.patch on 33b4859
+     - repair stage on the routed database, clock tree 2.803 / 0.659 ns at slow before it
+     - +0.462 routed, +0.494 after repair (repair stage's timer)
+     - 0.000
+     - -0.082 at fast in bist routed, +0.031 after repair
+     - 0
+     - 0 router violations, 1 antenna net routed, 0 after repair
+     - 957,914 routed, 958,718 after repair
+     - revision_b_flow.rst

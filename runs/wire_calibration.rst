@@ -120,6 +120,6 @@ On revision A's repaired database, the input of its closure stage, 106 nets lie 
    * - global route, fitted layer values
      - 20 of 106, the worst at 0.68
 
-The detours are only seen once global routing exists, and even there 20 nets stay at 0.68 to 0.80, so revision B's repair after global routing works with 20% margins on slew and capacitance (``route_design_margins``). On revision A's final database no net is within 15% of a limit (the nearest is at 0.846), since its closure stages mended them.
+The detours are only seen once global routing exists, and even there 20 nets stay at 0.68 to 0.80, so revision B's repair after global routing worked with 20% margins on slew and capacitance (``route_design_margins``). On revision B's first routed database the tail check listed 42 nets within 15% of a limit, 11 of them estimated below 0.8 of their extraction (the worst at 0.70, a net at 342.7 fF against its limit of 300 fF), so the margins are now 30% (runs/revision_b_flow.rst). On revision A's final database no net is within 15% of a limit (the nearest is at 0.846), since its closure stages mended them.
 
 What was not checked: the gap between global and detailed routing lengths was seen only on revision A's repaired database routed globally again, not in its own route stage, and the resistance along each load's path was not fitted (the driver to its worst load holds 0.74 of the net's resistance at the median).
