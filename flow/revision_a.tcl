@@ -14,6 +14,7 @@ dict set settings late_cones {}
 
 # back end
 dict set settings backend_dir build/backend
+dict set settings scan_port_buffers 0
 
 # clock tree
 dict set settings leaf_spread {}

@@ -52,6 +52,7 @@ dict set settings late_cones {{pix_ready u_readout.u_gate.u_cell GATE 200}}
 
 # back end
 dict set settings backend_dir build/b/backend
+dict set settings scan_port_buffers 1
 
 # clock tree
 dict set settings leaf_spread 0.12

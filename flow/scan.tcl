@@ -242,6 +242,45 @@ foreach chain $chains {
   incr index
 }
 
+# scan port buffers
+# a scan port that meets a flop or a gate straight gets a buffer of its own, beside the pin
+# for an input and beside its driver for an output
+if {[setting scan_port_buffers]} {
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set name scan_port_buffer_$port_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm X] connect $net
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 20 * $dbu)}]
+      $buffer setLocation $x $y
+    } else {
+      [$buffer findITerm X] connect $port_net
+      [$buffer findITerm A] connect $net
+      $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+  puts "scan: $port_buffers scan ports buffered"
+}
+
 # scan nets across the core
 # every mode holds scan_en and test_mode by case analysis, and the repair leaves a constant
 # net alone, so they are released here to get their buffer trees like any other net

@@ -226,4 +226,16 @@ Equivalence, structure, bench, coverage, mutants, gate-level simulation, crossin
    * - random start
      - 8 of 8 runs pass
 
+The clock-pin slew and the early end of the flop spread have one cause. Under the set 0 colour gate, the tree builder's third-level buffer ``clkbuf_3_0_0_clk_gate_4_net`` (``sg13g2_buf_8``) drives its seven branches and, on the same net, the flops of the colour collar: 0.408 pF with 0.423 ns of slew at slow, and the collar flops are clocked at 2.153 ns against 2.55 ns for their group, below the leaves. Flops on a branch net want a leaf buffer of their own, as revision A's final ECO stage gave them, and the tree stage does not do that yet.
+
 What is open stands in signoff/pending: the clock tree's skew, spread and leads, the clock-pin slew under the set 0 colour collars, the six scan port buffers, the tail of the wire estimates and the record. The hand-off views of revision B are built (``make b-views``) but not committed, since the layout will change. runs/revision_b_routed.png shows the final database with the spare clusters (red) and the crossing buffers (cyan) marked, over the fill (``make runs/revision_b_routed.png``).
+
+Third route: leaf buffers for branch flops (dropped)
+---------------------------------------------------
+
+A third route gave every flop on a branch net of the tree builder its own ``sg13g2_buf_4`` leaf at the tree stage (19 nets), and buffered every scan port at the scan stage (18 ports). The tree stage's estimate narrowed every flop to 2.760 to 3.367 ns (2.631 to 3.595 before), but on the routed database the tree came out worse: insertion 2.923 ns, skew 0.753 ns and spread 0.583 ns at slow, 26 macro pins outside the lead window and 7 port groups more than 0.22 ns before the latest flop, since the new leaves made their groups the latest and the others fell behind. The clock-pin slew miss moved to 33 pins under set 0 coarse port A (305 ps at typical), and 7 of 8 nets near a limit had estimates below 0.8. The leaf buffers were dropped; the scan port buffers stay, and the electrical check found no bare port on that database.
+
+Fourth route: scan port buffers
+-------------------------------
+
+The fourth route is the second one's settings with the scan port buffers (``scan_port_buffers``, 18 ports buffered at the scan stage). The tree stage ended as the second (+0.019 ns setup, +0.043 ns hold), yet on the routed database the tree came out at 2.879 ns insertion, 0.733 ns skew and 0.508 ns spread at slow (0.506 ns skew at typical, 0.367 ns at fast), 24 lead pins outside the window and 8 port groups more than 0.22 ns before the latest flop. The small change of placement that the buffers brought moved the routed tree by up to 0.08 ns, which shows how little the tree stage now controls what routing makes of it. The electrical check on that routed database found no bare port; one pin missed, ``A_BIST_MEN`` of the set 0 depth0 macro at 0.620 ns slew against 0.595 ns at slow, and the clock-pin slew at typical stayed at 39 pins (297 ps) under the set 0 colour collar. All 7 nets within 15% of a limit had estimates below 0.8, and every crossing segment stayed within 1.25 times its Manhattan length. This is the flow at the head of main; its repair stage, sign-off run and own checks were not run, and the sign-off and own-check figures above are those of the second route.

@@ -29,7 +29,7 @@ Revision A's figures are those of release 1.1's sign-off (runs/release_1.1.rst, 
 | flop spread | 0.3 ns budget; revision B's bar 0.27 ns | 0.286 ns at slow | 0.444 ns at slow, missed |
 | macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window | 22 of 44 pins outside at slow, positive at typical and fast |
 | clock-pin slew | 150 ps at typical | 112.6 ps worst | 302.7 ps on 33 of 8,197 pins, missed |
-| electrical | Liberty and SDC limits, a buffer at each port | pass | 27 of 28 items; six scan ports without a buffer |
+| electrical | Liberty and SDC limits, a buffer at each port | pass | 27 of 28 items, six scan ports without a buffer; the scan stage now buffers them (fourth route) |
 | clock gating | at least 95% of flops behind gates | 99.72% | 99.72% (8,174 of 8,197, 70 spare flops apart) |
 | hold cell area | under 10%; revision B under 5% | 3.14% | 2.87% (27,481 of 958,718 um2) |
 | idle power | standard cells at most 15% of full load | 4.94% | 4.71% (2.184 of 46.384 mW) |
@@ -46,7 +46,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial in a clean clone took 19.5 minutes on 8 threads on this machine.
+It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME took 872 s on 8 threads on this machine (commit cad2c87).
 
 | target | what it builds |
 |---|---|
@@ -79,9 +79,9 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Revision B is not signed off. Its clock tree misses skew (0.670 ns), flop spread (0.444 ns), 22 of 44 macro leads and the clock-pin slew at typical on 33 pins, and six scan ports lack a buffer. The tree stage balances on placement estimates that read every group 0.43 ns late with a spread of only 0.045 ns between groups, so group means carry over to the route while the leads and the spread inside wide groups do not (runs/revision_b_flow.rst). These stand in signoff/pending.
+* Revision B is not signed off. Its clock tree misses skew (0.670 ns), flop spread (0.444 ns), 22 of 44 macro leads and the clock-pin slew at typical on 33 pins; the six bare scan ports of that run are buffered at the scan stage since, and the flow at the head (fourth route) was taken through its route checks only. The tree stage balances on placement estimates that read every group 0.43 ns late with a spread of only 0.045 ns between groups, so group means carry over to the route while the leads and the spread inside wide groups do not (runs/revision_b_flow.rst). These stand in signoff/pending.
 * The wire estimates are fitted to revision A's extraction (runs/wire_calibration.rst). On revision B's second routed database, 4 of the 6 nets within 15% of a limit had estimates below 0.8 of their extraction, so the tail bar is not met yet.
-* Revision A's stage scripts now take their paths and settings from flow/revision_a.tcl. A rebuild through the tree stage from an empty build folder matched release 1.0's databases with an earlier state of the scripts, but the rebuild through the depth-test ECO with the present scripts has not been run, so the digest in runs/revision_a_digest.txt is recorded but not yet proved (its value at release 1.1 is in runs/revision_a_digest_1.1.txt).
+* Revision A's stage scripts now take their paths and settings from flow/revision_a.tcl. With the present scripts, revision A rebuilt from its released placement gave every database through the repair stage equal to release 1.0's, and the scripts of its later stages are unchanged since release 1.1; the rebuild from an empty build folder through the depth-test ECO database has not been run, so the digest in runs/revision_a_digest.txt is recorded but not yet proved by it (its value at release 1.1 is in runs/revision_a_digest_1.1.txt).
 * The design review's rows for revision B (doc/design_review.rst, section Revision B) give the state of each fault with its run.
 * The slow and fast SPEF views scale the kit's single nominal extraction, so they are estimates. The sign-off `power_mw` averages the whole bench run and is lower than the project's full-load figure (runs/power_ir.rst).
 * Revision A's account, its figures and its open items at release 1.1 are in runs/revision_a.rst.
