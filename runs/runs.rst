@@ -229,3 +229,23 @@ without the macros.
      - 0 router violations, 1 antenna net routed, 0 after repair
      - 957,914 routed, 958,718 after repair
      - revision_b_flow.rst
+   * - revision B, third route: leaf buffers for branch flops, scan ports buffered (dropped)
+     - eco/rtl.patch on 33b4859
+     - route checks, clock tree 2.923 / 0.753 ns insertion / skew at slow
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not recorded
+     - revision_b_flow.rst
+   * - revision B, fourth route: second route's settings with the scan ports buffered (head of main)
+     - eco/rtl.patch on 33b4859
+     - route checks, clock tree 2.879 / 0.733 ns insertion / skew at slow
+     - +0.134 after the repair on global routes
+     - not measured
+     - +0.096 after the repair on global routes
+     - 0
+     - 0 router violations, 1 antenna net
+     - not recorded
+     - revision_b_flow.rst
