@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 # parallel runs one such proof missed its minute in CI trials, so CI runs six
 FUNCTION_CORES ?= 6
 
-.PHONY: all ci revision-a-check function-check mutants-check bench signoff eco-signoff own-checks stage-hashes clean
+.PHONY: all ci revision-a-check function-check mutants-check bench signoff signoff-a eco-signoff own-checks stage-hashes clean
 
 all: gds bench
 
@@ -46,7 +46,15 @@ bench:
 OWN_CHECKS := backend-checks four-state scan-sim power-budgets power-reports ir-reports current-density \
   bist-gatesim views-check random-start
 
-signoff: gds
+# release 2.0 and later: revision B to GDS, its views, its sign-off run and every own check on it
+signoff: b-gds
+	$(MAKE) b-views
+	signoff run $(B_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) -k b-own-checks || status=1; \
+	exit $$status
+
+# release 1.0: revision A's layout, its views, its sign-off run and its own checks
+signoff-a: gds
 	$(MAKE) views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

@@ -202,7 +202,7 @@ The plan for revision B (:doc:`plan`, Revision B) was worked through against the
      - high
      - CI compares revision A's floorplan and grid hashes and a SHA-256 of every file and setting that its later stages read. When that digest changes, revision A is rebuilt from an empty build folder through the depth-test ECO, and its stage hashes must match before the next release.
      - CI's digest comparison, seen to fail once on a changed script; the recorded rebuild of revision A with its stage hashes
-     - open: the digest check is in CI and failed on the changed scripts; with the present scripts revision A's databases from global placement through the repair stage came out equal to release 1.0's, and the rebuild from an empty build folder through the depth-test ECO is still to run
+     - passed: the digest check is in CI and failed on the changed scripts; with the present digest, revision A rebuilt from an empty build folder (``make eco-synth depth-eco``, commit 2d225b8) gave all 23 stage databases equal to release 1.0's and the depth-test ECO database equal to release 1.1's (runs/revision_a.rst, section Rebuild with the revision B scripts)
    * - D5
      - A spare flop with its clock pin on a tie cell makes the gating check exit 1, since it traces the pin to ``sg13g2_tielo``, and the scan-shift check requires every ``sg13g2_sdf*`` cell to be in a chain, so about 70 spare flops fail it.
      - medium

@@ -140,8 +140,51 @@ $(B_BACKEND)/repaired.odb: $(B_DIR)/eco.sha
 	  SPEF_SLOW=$(B_BACKEND)/routed_slow.spef SPEF_FAST=$(B_BACKEND)/routed_fast.spef DB_OUT=$@ ECO_DIR=$(B_BACKEND)/repair)
 	@grep -h '^eco: \(before\|after\)' $(B_DIR)/logs/eco.log
 
+# the clock stage on the repaired database: the clock-pin slew mended by flow/clock_split.tcl,
+# then revision A's three clock balance rounds (flow/clock_eco.tcl) with its windows, each
+# round on the extraction of the one before
+.PHONY: b-clock
+
+b-clock: $(B_BACKEND)/clock_eco_3/final.odb
+
+$(eval $(call b_checksums,repair_extract,$(B_BACKEND)/repaired.odb flow/extract_corners.tcl flow/parasitics_procs.tcl))
+$(B_BACKEND)/repair/after_slow.spef: $(B_DIR)/repair_extract.sha
+	$(call b_stage,flow/extract_corners.tcl,repair_extract,DB=$(B_BACKEND)/repaired.odb SPEF_PREFIX=$(B_BACKEND)/repair/after)
+
+$(eval $(call b_checksums,clock_split,$(B_BACKEND)/repair/after_slow.spef flow/clock_split.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/clock_split/final.odb: $(B_DIR)/clock_split.sha
+	$(call b_stage,flow/clock_split.tcl,clock_split,DB_IN=$(B_BACKEND)/repaired.odb SPEF_PREFIX=$(B_BACKEND)/repair/after \
+	  DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_split)
+	@grep -h '^clock_split: \(before\|after\|flop clock\|[0-9]\)' $(B_DIR)/logs/clock_split.log
+
+$(eval $(call b_checksums,clock_eco,$(B_BACKEND)/clock_split/final.odb flow/clock_eco.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/clock_eco_3/final.odb: $(B_DIR)/clock_eco.sha
+	$(call b_stage,flow/clock_eco.tcl,clock_eco_1,ROUND=1 DB_IN=$(B_BACKEND)/clock_split/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_split/after DB_OUT=$(B_BACKEND)/clock_eco_1/final.odb ECO_DIR=$(B_BACKEND)/clock_eco_1)
+	$(call b_stage,flow/clock_eco.tcl,clock_eco_2,ROUND=2 DB_IN=$(B_BACKEND)/clock_eco_1/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_eco_1/after DB_OUT=$(B_BACKEND)/clock_eco_2/final.odb ECO_DIR=$(B_BACKEND)/clock_eco_2)
+	$(call b_stage,flow/clock_eco.tcl,clock_eco_3,ROUND=3 DB_IN=$(B_BACKEND)/clock_eco_2/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_eco_2/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_eco_3)
+	@grep -h '^clock_eco: \(before\|after\|flops at slow\)' $(B_DIR)/logs/clock_eco_[123].log
+
+# the last repair on the clock stage's database: electrical limits and hold to 0.04 ns
+$(eval $(call b_checksums,final_repair,$(B_BACKEND)/clock_eco_3/final.odb flow/final_repair.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/final_repair/final.odb: $(B_DIR)/final_repair.sha
+	$(call b_stage,flow/final_repair.tcl,final_repair,DB_IN=$(B_BACKEND)/clock_eco_3/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_eco_3/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/final_repair)
+	@grep -h '^final_repair: \(before\|after\)' $(B_DIR)/logs/final_repair.log
+
+# each port's net takes the port's name, so that the netlist written from the database is right
+$(eval $(call b_checksums,port_nets,$(B_BACKEND)/final_repair/final.odb flow/port_nets.tcl flow/kit.tcl))
+$(B_BACKEND)/port_nets.odb: $(B_DIR)/port_nets.sha
+	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_BACKEND)/final_repair/final.odb DB_OUT=$@)
+	@grep -h '^port_nets:' $(B_DIR)/logs/port_nets.log
+
 # the final database of revision B, its parasitics, GDS and hand-off views
-B_FINAL_INPUT ?= $(B_BACKEND)/repaired.odb
+B_FINAL_INPUT ?= $(B_BACKEND)/port_nets.odb
 
 .PHONY: b-final b-gds b-views
 
@@ -212,3 +255,17 @@ runs/revision_b_placed.png: $(B_FLOW)/5_place.odb scripts/spare_picture.py
 
 runs/revision_b_routed.png: $(B_BACKEND)/final.odb scripts/spare_picture.py
 	klayout -zz -r scripts/spare_picture.py -rd layout=$(B_BACKEND)/hilsa_zb.def -rd picture=$@
+
+# views of release 2.0 that chip integration takes, committed under views_2.0/ and compared
+# by revision B's rebuilt check; the GDS, netlist and parasitics are listed by size and hash
+.PHONY: b-release-views
+
+b-release-views:
+	@cd $(B_VIEWS) && for view in $(RELEASE_VIEWS) $(LISTED_VIEWS); do \
+	  [ -s $$view ] || { echo "b-release-views: $(B_VIEWS)/$$view is missing, run make b-views"; exit 1; }; done
+	@mkdir -p views_2.0
+	@cd $(B_VIEWS) && cp $(RELEASE_VIEWS) $(CURDIR)/views_2.0/
+	@{ echo "# written by make b-release-views from $(B_VIEWS): view, bytes, sha256"; \
+	  cd $(B_VIEWS) && for view in $(LISTED_VIEWS); do \
+	    echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1)"; done; } > views_2.0/listed_views.txt
+	@cat views_2.0/listed_views.txt

@@ -158,3 +158,8 @@ The RTL is frozen at commit 33b4859 (runs/rtl_freeze.rst). The design is flat, s
 * The sign-off ``power_mw`` averages the whole bench run and is lower than the project's full-load figure, which averages four lines at the display's line rate; runs/power_ir.rst takes the difference apart.
 * Release 1.1 (the less-or-equal depth test, doc/interface.rst section Depth test rule) is a functional ECO on the release 1.0.1 database. Its RTL and testbench patches under eco/ pass on the patched copy: 12 of 12 runs, 776 of 776 lines and 289 of 289 branches, mutants 29 of 30 and 15 of 20 (the released survivors under new numbers, runs/mutants.rst). The layout patch (``make depth-eco``, runs/backend_depth_eco.rst) adds 222 cells, six scan flops among them, removes two NAND2 cells and moves none. ``signoff run signoff/hilsa_zb_eco.toml -D eco=<folder> -j 8 --record`` on it ended SIGNOFF PASS with 31 checks passed, frozen, equivalence, goals, DRC and LVS among them, setup +0.062 ns at slow (lane 3's compare-and-forward loop, 0.173 ns released), hold +0.025 ns at fast; every own check passes on it (runs/release_1.1.rst). The patch's first two versions left some of its nets without a wire, which the stage's reports did not show and the sign-off's routing, parasitics and LVS steps did; the stage now tests for it.
 * The abstract LEF, the Liberty views of the three corners and the SDC of each mode are committed under views/ by ``make release-views`` and compared by the sign-off's rebuilt check, which passed (7 of 7) in the recorded run on the final layout; the GDS, netlist and SPEF views stay out of the repository and are listed in views/listed_views.txt with their size and checksum. Release 1.0 (commit 953fb1f) carries these views; runs/release_1.0.rst records its runs.
+
+Rebuild with the revision B scripts
+-----------------------------------
+
+Since revision B, the stage scripts take their paths and settings through ``flow/revision_a.tcl`` and ``flow/revision_b.tcl``, and the digest of the 49 files that revision A's later stages read changed (runs/revision_a_digest.txt; its value at release 1.1 is in runs/revision_a_digest_1.1.txt). With those files, revision A was rebuilt from an empty build folder in a clone of the repository at commit 2d225b8 (``git status`` empty, the build folder a plain folder inside the clone): ``make eco-synth depth-eco`` on 8 threads, pinned to 8 of the 15 cores while revision B ran on the others, from 00:30 to 02:56 UTC on 2026-12-28 (2 h 26 min). ``python3 scripts/stage_hashes.py runs/release_1.0_stages.sha256`` then found all 23 stage databases, from ``build/flow/2_floorplan.odb`` to ``build/backend/final.odb``, equal to release 1.0's; the release GDS, which this target does not build, is listed as missing. The depth-test ECO database ``build/eco/backend/final.odb`` has SHA-256 fc0afb25b0c04127e3d7fd320777696c6161777781ba810fb42c1653c828e73e, the database that release 1.1's recorded sign-off run judged. The commits after 2d225b8 change no file of the digest (``make revision-a-check`` passes with the same value).

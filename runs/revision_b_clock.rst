@@ -1,0 +1,68 @@
+Revision B: clock stage and last repairs
+========================================
+
+The fourth route of revision B (runs/revision_b_flow.rst) missed the clock tree's stage bars on its routed database: insertion 2.879 ns, skew 0.733 ns and flop spread 0.508 ns at slow, 24 of 44 macro pins outside the lead window, and 39 flop clock pins over the sign-off's 150 ps of slew at typical. The tree stage balances on placement estimates that read every group about 0.43 ns late with only 0.045 ns between groups, so the group means carry over to the route while the spread inside wide groups and the leads do not. The tree-stage changes of the second route (leaf pads and a final lead sizing) and of the third (leaf buffers for branch flops, dropped) did not close it there, so the stage bars stay open in signoff/pending and the tree is mended on the routed database by a scripted clock stage after the repair stage (``make b-clock``), in two parts. Every run below used 8 threads.
+
+Clock-pin slew (``flow/clock_split.tcl``)
+-----------------------------------------
+
+On the repair stage's database with its corner extraction, 51 flop clock pins were over 0.18 ns at slow (about 0.13 ns at typical, since slews at slow run 1.35 to 1.55 times those at typical on this layout) on 9 nets, the worst 0.412 ns. Two causes:
+
+* Under the set 0 coarse port A gate (``u_buf0.u_coarse_a_gate``, 56 flops), ``clkbuf_0_clk_gate_2_net`` stood at the centroid of two groups, a row of 45 flops beside the coarse macro's port A pins and 11 flops 300 to 700 um south, and its eight ``sg13g2_buf_8`` leaves stood beside it, each driving seven flops 350 to 790 um away (0.19 to 0.39 ns at slow).
+* Under the set 0 colour gate, the tree builder hung four flops on branch nets that also feed six buffers over 800 um: the colour collar's ``read_bist_ren`` at 0.412 ns and three colour read data flops at 0.20 to 0.21 ns.
+
+The stage moved three branch flops to a leaf of their gate 36 to 235 um away and gave the fourth (``u_buf0.color_rd_data[43]``, no leaf with room within 250 um) a leaf of its own on its branch net, which puts it at the depth of the gate's other leaves. It moved the seven coarse port A leaves 335 to 470 um to the middle of their flops and the leaves' driver 330 um to the middle of the leaves. Two leaves had a group 575 and 582 um from the rest: one flop went to another leaf of the gate, and the other two groups (3 and 2 flops) went to copies of their leaf fed through copies of ``clkbuf_0_clk_gate_2_net`` beside it, so that no net passes the Liberty fanout of 8 and every flop keeps its depth. Hold repair in every mode added 3 cells, 25 nets were rerouted, and the router and antenna check ended clean.
+
+On the stage's extraction the worst flop clock pin is 0.187 ns at slow (six coarse port A data flops at 0.182 to 0.187 ns, about 0.13 ns at typical), setup +0.465 ns at slow and hold +0.038 ns at fast in func, +0.061 ns in bist and +0.067 ns in shift, by the stage's timer.
+
+Two earlier versions of the stage were run on the same database and dropped. Making the leaves ``sg13g2_buf_16`` in place left 30 pins over (worst 0.265 ns), since the long leaf wire, not the driver, sets most of the slew. A version that cut two-group leaves with a copy fed from the leaf's own output put those flops a stage deeper and 0.5 ns late, which moved the port budgets' reference pin and read -0.41 ns of setup; a version that fed the colour branch flop's copy from a tree-stage delay pad (``sg13g2_buf_2``) let the first balance round load that pad further, and two colour leaves came out 0.2 ns late (3.127 ns). The committed version feeds copies only from nets driven by a ``buf_8``, a ``buf_16`` or a clock gate.
+
+Balance rounds (``flow/clock_eco.tcl``)
+---------------------------------------
+
+Revision A's clock balance stage runs unchanged on revision B, in three rounds on the extraction of the round before, with its windows: flops at slow within 2.62 to 2.91 ns and macro leads within 0.26 to 0.34 ns (runs/backend_clock_eco.rst). Each round repairs hold to +0.03 ns at fast in every mode, legalizes only the changed cells, routes the changed nets with antenna diodes and fill, and extracts every corner. The log of each round is ``build/b/logs/clock_eco_N.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock changes
+     - nets rerouted, cells added
+     - flops at slow, extracted (ns)
+     - setup at slow, hold at fast, func (ns)
+   * - before (clock-pin slew stage)
+     - none
+     - none
+     - 2.366 to 2.842 (0.476)
+     - +0.465, +0.038
+   * - 1
+     - 54 pads ahead of early gates, 109 pads ahead of early leaves
+     - 269, 177
+     - 2.627 to 2.946 (0.319)
+     - +0.339, +0.030
+   * - 2
+     - 14 flops of late leaves to a neighbouring leaf, 2 pads out, 27 leaf pads, 38 changes for the macro leads (pads ahead of macro clock paths and of early leaves of their groups)
+     - 106, 67
+     - 2.605 to 2.895 (0.290)
+     - +0.324, +0.029
+   * - 3
+     - 6 leaf pads, 5 changes for the macro leads
+     - 24, 15
+     - 2.627 to 2.895 (0.268)
+     - +0.328, +0.030
+
+The stage ran 2,484 s (560 s for the clock-pin slew part, 923, 636 and 365 s for the rounds), from ``make b-clock``. Every round ended with no router violation and no antenna net.
+
+Three port groups keep macro leads that the balance rules cannot move at slow: set 0 depth port B at 0.326 to 0.409 ns, set 1 colour at 0.358 to 0.381 ns and set 1 depth port B at 0.304 to 0.351 ns (round 3's log). In each, the group's own macro pins spread by 0.02 to 0.08 ns, so a pad of about 0.12 ns ahead of its macro clock path would take the shortest lead below the window, and the rules take a buffer out only when the shortest lead is below it.
+
+Last repair (``flow/final_repair.tcl``)
+---------------------------------------
+
+A sign-off run of electrical limits, clocks, slack, goals and rebuilt views on the database of round 3 (``signoff run signoff/hilsa_zb_b.toml --only electrical,clocks,slack,goals,rebuilt -j 8``, not recorded) passed the clock checks, the clock-pin slew at typical included, and failed two items: one net over its capacitance limit at slow (``fanout27568/X``, 304.2 fF against 300 fF, over since the repair stage, whose repair had estimated it below the limit) and the hold goal at 0.029975 ns against 0.03 ns, since the rounds repair hold to exactly 0.03 ns by their own timer. ``make b-final`` now runs a last repair on that database first: ``repair_design`` with revision B's margins after global routing (30% slew and capacitance), hold to 0.04 ns in every mode, the changed nets routed, every corner extracted. It added 44 cells and rerouted 85 nets in 654 s, with no router violation and no antenna net, and by its timer ended with setup +0.315 ns at slow, hold +0.037 ns at fast in every mode and no electrical violation. The same sign-off selection on the final database then passed electrical (28 of 28 items), slack (63 of 63), rebuilt (7 of 7) and the margin goals (setup +0.327 ns, hold +0.035 ns); clocks passed every item and only asked for its pending row to be removed.
+
+Port net names (``flow/port_nets.tcl``)
+---------------------------------------
+
+The first recorded sign-off attempt on that database (``signoff run signoff/hilsa_zb_b.toml --record -j 8``, stopped by hand after 12 minutes once its result was known) failed structure: nine driver fights on ``scan_in[0]`` to ``scan_in[8]`` and nine undriven pins, the inputs of the hold buffers behind those ports. The database is sound: the scan stage's ``insert_buffer`` leaves each input port on a new net (``scan_port_buffer_N_net``) and gives the port's old name to the buffered net behind the buffer, and the tree stage's hold repair in shift put a delay cell between port and buffer. ``write_verilog`` then writes the buffered net under the port's name, so in the netlist the buffer drives the port and the delay cell's input hangs on a net with no driver. The scan-shift own check failed on the same netlist (Verilator: assigning to input ``scan_in``). The cause has been in revision B since the scan port buffers were added (fourth route), and the first sign-off run (second route) had no port buffers.
+
+The last stage of revision B renames the nets: each net that carries a port's name apart from that port becomes ``PORT_buffered`` (brackets made underscores), and the port's net takes the port's name; no cell or wire moves. On the final database it renamed the nine ``scan_in`` nets, and ``signoff run --only structure`` then passed 7 of 7 items. The stage ends with an error when a port still shares its name with another net, and it did so on the database before the renames with the renaming step taken out. The scan stage itself still names the nets this way; changing it there changes a script that revision A reads, which would change revision A's digest and call for another rebuild of revision A, so it is left for a later revision of the scan stage.
