@@ -184,19 +184,19 @@ The plan for revision B (:doc:`plan`, Revision B) was worked through against the
      - high
      - The single signal and clock values are fitted as well as the per-layer values. The bar is on the tail: every net within 15% of a slew or capacitance limit at sign-off had at least 0.8 of its extracted capacitance in the last repair before detailed routing, and the electrical and clock-pin slew checks pass on the routed database before any later stage.
      - the calibration record with the fitted values; the tail list on revision B's routed database; ``signoff run --only electrical,clocks`` on the routed database before any later stage
-     - open: the fit is recorded (runs/wire_calibration.rst); on the second routed database 4 of 6 nets near a limit had estimates below 0.8 and the electrical check failed 4 of 28 items (runs/revision_b_flow.rst)
+     - open: the fit is recorded (runs/wire_calibration.rst); on the routed database of the fourth route all 7 nets near a limit had estimates below 0.8 of their extraction and the electrical check failed one pin (runs/revision_b_flow.rst); the electrical and clock-pin slew checks pass on the final database after the clock stage and a last repair (runs/revision_b_clock.rst)
    * - D2
      - 1.5% of about 30,300 cells is about 50 clusters of nine, which only just covers 200 um at average density, and the extra clusters in the channel and the AHB corner need about 69. Release 1.1 used 120 XOR and XNOR gates in the lanes and the coarse test, against about 32 XNOR2 spares in the channel, and one extra load beside each forwarded bit already cost 0.11 to 0.16 ns of the loop.
      - high
      - Spares serve a change of a few tens of gates and one or two flops on a control or decision net, and a change inside the one-cycle loop needs a base-layer change. About 2% of the logic cells are spares, in about 70 clusters.
      - the spare list and grid check (distance from every logic cell to its nearest cluster), and the layout picture with the spares marked
-     - passed on the placed database: 70 clusters, every logic cell within 180.4 um (runs/revision_b_flow.rst, runs/revision_b_placed.png); the final database not yet checked
+     - passed on the placed and on the final database: 70 clusters, every logic cell within 180.4 um (runs/revision_b_flow.rst, runs/revision_b_placed.png, runs/revision_b_routed.png); on the final database one tie cell of a cluster lies 31.9 um from the cluster's middle against the check's own 30 um (signoff/pending)
    * - D3
      - With a lead of 0.30 ns, a flop spread of 0.29 ns and a port group whose flops are the earliest, skew is 0.59 ns, over a bar of 0.57 ns, and a lead of 0.34 ns gives 0.63 ns, over the requirement. Revision A asked for at least 0.15 ns of lead at fast, where it measured 0.081 to 0.214 ns and the specification asks only for a positive lead.
      - high
      - Each port group's flop mean lies within 0.22 ns of the latest flop, so the spread stays within 0.27 ns. The lead at typical and fast need only be positive.
      - the clock-tree check at three corners on the routed database before any later stage
-     - open: on the second routed database insertion 2.803 ns, skew 0.659 ns and spread 0.434 ns at slow, 22 of 44 macro pins outside the lead window (runs/revision_b_flow.rst)
+     - open: on the routed database before any later stage (fourth route) insertion 2.879 ns, skew 0.733 ns and spread 0.508 ns at slow, 24 of 44 macro pins outside the lead window (runs/revision_b_flow.rst); after the clock stage on the routed database insertion 2.895 ns and spread 0.268 ns at slow, skew 0.642 ns and 13 of 44 macro pins outside the window (0.351 to 0.408 ns), positive leads at typical and fast (runs/revision_b_clock.rst)
    * - D4
      - Comparing revision A's placement hash in CI adds about 9.5 minutes to revision B's own flow and takes CI to 25 to 35 minutes, yet covers 3 of 23 databases. Revision B's changes (tree settings, corner scaling in shared procedures) touch the later ones, and the release 2.0 run builds revision B only, so a slip in revision A's tree database would first show when a metal change to revision A parts starts.
      - high
@@ -208,7 +208,7 @@ The plan for revision B (:doc:`plan`, Revision B) was worked through against the
      - medium
      - The two checks count spare flops apart by name. Spare flops are not dont_touch.
      - both checks on revision B's final netlist
-     - open: both checks count spares apart and were seen unchanged on revision A's layout; not yet run on revision B's final netlist
+     - passed: on revision B's final database the gating check counts 8,174 of 8,197 flops behind gates with the 70 spare flops apart, and the scan-shift check passes with the spares out of the chains (``make b-own-checks``, runs/revision_b_clock.rst)
    * - D6
      - Port B of the set 1 coarse macro takes its address from the fine walk's rewrite address or the readout's clear address, both north of the set 1 depth strip, so holding the multiplexer beside the macro makes 17 input nets cross the strip instead of 8 outputs. Revision A's worst such net ran from y = 658 um to y = 223 um over 1,181 um.
      - medium

@@ -53,7 +53,7 @@ Revision A's clock balance stage runs unchanged on revision B, in three rounds o
 
 The stage ran 2,484 s (560 s for the clock-pin slew part, 923, 636 and 365 s for the rounds), from ``make b-clock``. Every round ended with no router violation and no antenna net.
 
-Three port groups keep macro leads that the balance rules cannot move at slow: set 0 depth port B at 0.326 to 0.409 ns, set 1 colour at 0.358 to 0.381 ns and set 1 depth port B at 0.304 to 0.351 ns (round 3's log). In each, the group's own macro pins spread by 0.02 to 0.08 ns, so a pad of about 0.12 ns ahead of its macro clock path would take the shortest lead below the window, and the rules take a buffer out only when the shortest lead is below it.
+After the rounds and the last repair, ``make b-own-checks`` on the final database finds 13 of 44 macro clock pins with leads of 0.351 to 0.408 ns at slow, over the window's 0.35 ns: set 1 colour (0.355 to 0.378 ns), set 0 depth port B (0.356 and 0.405 to 0.408 ns), set 1 depth port B (one pin at 0.351 ns) and set 1 depth port A (0.357 ns). The earliest of them sets the skew over every sink, 0.642 ns against 0.6 ns. In each such group the macro pins spread by 0.02 to 0.08 ns among themselves, so a pad of about 0.12 ns ahead of the group's macro clock path would take its shortest lead below the window, and the rules take a buffer out only when the shortest lead is below it. The insertion delay (2.895 ns), flop spread (0.268 ns) and every lead at typical and fast pass.
 
 Last repair (``flow/final_repair.tcl``)
 ---------------------------------------

@@ -82,3 +82,16 @@ reason = "hsize, hburst and hprot are not decoded, every transfer is a word acce
 what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the slave has no wait states and never answers ERROR, so hreadyout is tied high and hresp low"
+
+# hand-off views of release 2.0, built by make b-views from revision B's final database
+[[rebuilt]]
+committed = "views_2.0/hilsa_zb.lef"
+built = "$layout/views/hilsa_zb.lef"
+
+[[rebuilt]]
+committed = "views_2.0/hilsa_zb_*.lib"
+built = "$layout/views/hilsa_zb_*.lib"
+
+[[rebuilt]]
+committed = "views_2.0/hilsa_zb_*.sdc"
+built = "$layout/views/hilsa_zb_*.sdc"
