@@ -214,4 +214,4 @@ The plan for revision B (:doc:`plan`, Revision B) was worked through against the
      - medium
      - The crossing nets take a planned path through a gap of the strip, with drivers sized for their length, and their routed length at global route is checked against their Manhattan length.
      - the global-route length check, and the worst paths into the set 1 coarse macro at slow
-     - passed on the second routed database: every one of the 64 crossing segments is within 1.14 times its Manhattan length at global route, the worst path into the port B registers keeps +2.486 ns at slow through its crossing buffer and the worst into the port B pins +6.568 ns (runs/revision_b_flow.rst); to be confirmed on the signed-off layout
+     - passed on the second routed database: every one of the 64 crossing segments is within 1.14 times its Manhattan length at global route, the worst path into the port B registers keeps +2.486 ns at slow through its crossing buffer and the worst into the port B pins +6.568 ns (runs/revision_b_flow.rst); on the final database, by the flow's timer on its slow extraction, the worst path into the port B registers keeps +2.34 ns (``u_buf1.coarse_b_addr_q[5]``) and the worst into the port B pins +6.55 ns (``B_WEN``) (runs/revision_b_clock.rst)

@@ -66,3 +66,8 @@ Port net names (``flow/port_nets.tcl``)
 The first recorded sign-off attempt on that database (``signoff run signoff/hilsa_zb_b.toml --record -j 8``, stopped by hand after 12 minutes once its result was known) failed structure: nine driver fights on ``scan_in[0]`` to ``scan_in[8]`` and nine undriven pins, the inputs of the hold buffers behind those ports. The database is sound: the scan stage's ``insert_buffer`` leaves each input port on a new net (``scan_port_buffer_N_net``) and gives the port's old name to the buffered net behind the buffer, and the tree stage's hold repair in shift put a delay cell between port and buffer. ``write_verilog`` then writes the buffered net under the port's name, so in the netlist the buffer drives the port and the delay cell's input hangs on a net with no driver. The scan-shift own check failed on the same netlist (Verilator: assigning to input ``scan_in``). The cause has been in revision B since the scan port buffers were added (fourth route), and the first sign-off run (second route) had no port buffers.
 
 The last stage of revision B renames the nets: each net that carries a port's name apart from that port becomes ``PORT_buffered`` (brackets made underscores), and the port's net takes the port's name; no cell or wire moves. On the final database it renamed the nine ``scan_in`` nets, and ``signoff run --only structure`` then passed 7 of 7 items. The stage ends with an error when a port still shares its name with another net, and it did so on the database before the renames with the renaming step taken out. The scan stage itself still names the nets this way; changing it there changes a script that revision A reads, which would change revision A's digest and call for another rebuild of revision A, so it is left for a later revision of the scan stage.
+
+Set 1 coarse crossing on the final database
+-------------------------------------------
+
+``report_checks`` at slow on the final database with its slow extraction (the flow's timer, func): the worst path into the set 1 coarse macro's port B registers keeps +2.34 ns of setup (``u_buf1.coarse_b_addr_q[5]``), and the worst path into the port B pins +6.55 ns (``B_WEN``), against +2.486 and +6.568 ns on the second route's routed database.

@@ -249,3 +249,33 @@ without the macros.
      - 0 router violations, 1 antenna net
      - not recorded
      - revision_b_flow.rst
+   * - revision B, clock-pin slew stage: leaves made buf_16 in place; leaves moved with copies a stage deeper; a copy fed from a delay pad (all dropped)
+     - eco/rtl.patch on 33b4859
+     - clock-pin slew stage and, for the last, the first balance round
+     - -0.413 (copies a stage deeper), +0.475 and +0.334 for the others (stage timer)
+     - not measured
+     - -0.130 at fast (copies a stage deeper), +0.018 and +0.035 for the others (stage timer)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not recorded
+     - revision_b_clock.rst
+   * - revision B, fourth route with the clock stage, last repair and port net names (final database)
+     - eco/rtl.patch on 33b4859
+     - recorded sign-off run, SIGNOFF PASS, 30 passed
+     - +0.327 (sign-off)
+     - 0.000
+     - +0.035 at fast (sign-off)
+     - 0
+     - 0 router violations, DRC 3 of 3 items
+     - 962,253
+     - revision_b_signoff.rst
+   * - revision A rebuilt from an empty build folder with the revision B scripts (commit 2d225b8)
+     - 33b4859, eco/rtl.patch for the depth-test ECO
+     - depth-test ECO database, 23 stage databases equal to release 1.0's
+     - as released
+     - as released
+     - as released
+     - 0
+     - as released
+     - as released
+     - revision_a.rst
