@@ -2,7 +2,7 @@
 
 Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator image generator that drives one 1920 x 1200, 60 Hz channel. It takes 192-bit spans on a valid/ready port, rejects hidden 8-pixel blocks against a coarse depth table, walks the rest through four pixel lanes with a depth test (strict-less, or less-or-equal with `CTRL.depth_leq`), and sends 96-bit words of four RGB pixels to the video timing block. Two ping-pong line buffers of seven SRAM macros each hold the render and display lines. An AHB-Lite slave on its own clock holds the configuration, the counters and the memory BIST controls. It is one flat block, `hilsa_zb`, on IHP SG13G2 at 115 MHz, with 14 macros and about 30,000 standard cells.
 
-<img src="runs/revision_b_placed.png" alt="revision B placed, spare clusters in red and strip crossings in cyan" width="640">
+<img src="runs/revision_b_routed.png" alt="revision B final layout, spare clusters in red and strip crossings in cyan" width="640">
 
 Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst); its clock tree still misses the plan's skew and macro-lead bars at slow, so release 2.0 is not made yet.
 
@@ -14,7 +14,7 @@ Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1
 | 1.0.1 | 25df1d2 | revision A with the back-end procedures in files by purpose; same layout and figures | the same, from an empty build folder, every stage database equal to release 1.0's (runs/release_1.0.1.rst) |
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
 
-Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). `make signoff` builds revision B, the layout of release 2.0.
+Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). `make signoff` builds revision B, the layout planned for release 2.0.
 
 ## Targets and figures
 
