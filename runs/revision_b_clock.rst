@@ -55,7 +55,7 @@ The stage ran 2,484 s (560 s for the clock-pin slew part, 923, 636 and 365 s for
 
 After the rounds and the last repair, ``make b-own-checks`` on the final database finds 13 of 44 macro clock pins with leads of 0.351 to 0.408 ns at slow, over the window's 0.35 ns: set 1 colour (0.355 to 0.378 ns), set 0 depth port B (0.356 and 0.405 to 0.408 ns), set 1 depth port B (one pin at 0.351 ns) and set 1 depth port A (0.357 ns). The earliest of them sets the skew over every sink, 0.642 ns against 0.6 ns. In each such group the macro pins spread by 0.02 to 0.08 ns among themselves, so a pad of about 0.12 ns ahead of the group's macro clock path would take its shortest lead below the window, and the rules take a buffer out only when the shortest lead is below it. The insertion delay (2.895 ns), flop spread (0.268 ns) and every lead at typical and fast pass.
 
-A pad of its own for each macro whose pins lead by too much (an ``sg13g2_buf_1`` or ``buf_2`` beside the macro's clock pins, kept only if the macro's leads then fell inside 0.26 to 0.34 ns) was tried on round 3's database after the recorded sign-off run (runs/revision_b_signoff.rst) and stopped before its route: judged on the timer, the first pad re-estimated the whole macro clock net from placement, and the leads read afterwards moved by up to 0.2 ns on macros that had not been touched (set 0 depth port B from 0.408 to 0.579 ns), so no pad could be judged. As in revision A's clock balance stage, a change on a macro clock net cannot be judged on estimates; it needs a round of its own with routing and extraction, which is left for the next revision of the stage. To size such a round, a trial by hand on round 3's database (not part of the flow, its database discarded) put an ``sg13g2_buf_1`` beside the clock pins of each of the six macros whose pins led by more than 0.35 ns, routed and extracted: the pads moved those leads by 0.22 to 0.29 ns (set 0 depth1 port B from 0.405 to 0.178 ns, set 1 depth1 port B from 0.351 to 0.067 ns), far past the window, the untouched set 0 depth2 port B lead rose from 0.326 to 0.388 ns, and hold at fast fell to -0.026 ns before any repair. The same trial with an ``sg13g2_buf_4`` and with an ``sg13g2_buf_16`` per macro moved the leads by 0.22 to 0.32 ns as well (set 0 depth1 port B to 0.139 and 0.188 ns), with hold at fast at -0.017 and -0.011 ns before repair. A pad beside a macro's clock pins costs about 0.2 ns at slow whatever its size, several times what the leads over the window need (0.001 to 0.06 ns), so those leads want the flop side of the group moved instead, or a lead buffer of the tree stage set differently; that is left open.
+A pad of its own for each macro whose pins lead by too much (an ``sg13g2_buf_1`` or ``buf_2`` beside the macro's clock pins, kept only if the macro's leads then fell inside 0.26 to 0.34 ns) was tried on round 3's database after the recorded sign-off run (runs/revision_b_signoff.rst) and stopped before its route: judged on the timer, the first pad re-estimated the whole macro clock net from placement, and the leads read afterwards moved by up to 0.2 ns on macros that had not been touched (set 0 depth port B from 0.408 to 0.579 ns), so no pad could be judged. As in revision A's clock balance stage, a change on a macro clock net cannot be judged on estimates; it needs a round of its own with routing and extraction, which is left for the next revision of the stage. To size such a round, a trial outside the flow on round 3's database (its database discarded) put an ``sg13g2_buf_1`` beside the clock pins of each of the six macros whose pins led by more than 0.35 ns, routed and extracted: the pads moved those leads by 0.22 to 0.29 ns (set 0 depth1 port B from 0.405 to 0.178 ns, set 1 depth1 port B from 0.351 to 0.067 ns), far past the window, the untouched set 0 depth2 port B lead rose from 0.326 to 0.388 ns, and hold at fast fell to -0.026 ns before any repair. The same trial with an ``sg13g2_buf_4`` and with an ``sg13g2_buf_16`` per macro moved the leads by 0.22 to 0.32 ns as well (set 0 depth1 port B to 0.139 and 0.188 ns), with hold at fast at -0.017 and -0.011 ns before repair. A pad beside a macro's clock pins costs about 0.2 ns at slow whatever its size, several times what the leads over the window need (0.001 to 0.06 ns), so those leads want the flop side of the group moved instead, or a lead buffer of the tree stage set differently; that is left open.
 
 Last repair (``flow/final_repair.tcl``)
 ---------------------------------------
@@ -65,7 +65,7 @@ A sign-off run of electrical limits, clocks, slack, goals and rebuilt views on t
 Port net names (``flow/port_nets.tcl``)
 ---------------------------------------
 
-The first recorded sign-off attempt on that database (``signoff run signoff/hilsa_zb_b.toml --record -j 8``, stopped by hand after 12 minutes once its result was known) failed structure: nine driver fights on ``scan_in[0]`` to ``scan_in[8]`` and nine undriven pins, the inputs of the hold buffers behind those ports. The database is sound: the scan stage's ``insert_buffer`` leaves each input port on a new net (``scan_port_buffer_N_net``) and gives the port's old name to the buffered net behind the buffer, and the tree stage's hold repair in shift put a delay cell between port and buffer. ``write_verilog`` then writes the buffered net under the port's name, so in the netlist the buffer drives the port and the delay cell's input hangs on a net with no driver. The scan-shift own check failed on the same netlist (Verilator: assigning to input ``scan_in``). The cause has been in revision B since the scan port buffers were added (fourth route), and the first sign-off run (second route) had no port buffers.
+The first recorded sign-off attempt on that database (``signoff run signoff/hilsa_zb_b.toml --record -j 8``, stopped after 12 minutes once its result was known) failed structure: nine driver fights on ``scan_in[0]`` to ``scan_in[8]`` and nine undriven pins, the inputs of the hold buffers behind those ports. The database is sound: the scan stage's ``insert_buffer`` leaves each input port on a new net (``scan_port_buffer_N_net``) and gives the port's old name to the buffered net behind the buffer, and the tree stage's hold repair in shift put a delay cell between port and buffer. ``write_verilog`` then writes the buffered net under the port's name, so in the netlist the buffer drives the port and the delay cell's input hangs on a net with no driver. The scan-shift own check failed on the same netlist (Verilator: assigning to input ``scan_in``). The cause has been in revision B since the scan port buffers were added (fourth route), and the first sign-off run (second route) had no port buffers.
 
 The last stage of revision B renames the nets: each net that carries a port's name apart from that port becomes ``PORT_buffered`` (brackets made underscores), and the port's net takes the port's name; no cell or wire moves. On the final database it renamed the nine ``scan_in`` nets, and ``signoff run --only structure`` then passed 7 of 7 items. The stage ends with an error when a port still shares its name with another net, and it did so on the database before the renames with the renaming step taken out. The scan stage itself still names the nets this way; changing it there changes a script that revision A reads, which would change revision A's digest and call for another rebuild of revision A, so it is left for a later revision of the scan stage.
 

@@ -17,7 +17,7 @@ Global placement with the fitted wire values took 280 to 400 s and gave the same
    spares: 35204 logic cells, worst distance 180.4 um, output23505 at (3116.2, 920.4) to spare_39, limit 200 um
    spares: every check met
 
-The distance is straight-line; the worst Manhattan distance is about 250 um. The check failed, as it must, with a limit of 20 um (32,327 cells farther), on the database before spares (no spare cells), on a truncated database, on the spares before legalization (446 overlaps) and on a database with eight faults set by hand, each with its own miss.
+The distance is straight-line; the worst Manhattan distance is about 250 um. The check failed, as it must, with a limit of 20 um (32,327 cells farther), on the database before spares (no spare cells), on a truncated database, on the spares before legalization (446 overlaps) and on a database with eight faults written into it, each with its own miss.
 
 The registers ahead of the set 1 coarse macro's port B sit in channel S1 beside its pins and their 32 inputs (8 address, 24 data) come from the fine walk's and the readout's multiplexers north of the set 1 depth strip, which blocks Metal2 to Metal4 and carries the macro grid on Metal5. ``plan_crossings`` puts one ``sg13g2_buf_4`` a net in the nearer gap of the strip: 20 nets through the gap west of depth0 and 12 through the gap between depth0 and depth1. The plan counted 17 such nets, the multiplexer inputs of the address and select alone. On a global route of the first tree database, 63 of the 64 segments came within 1.16 times their Manhattan length, and one (``crossing_31``, 665 um Manhattan, 1,498 um routed) was 2.25 times.
 
