@@ -73,3 +73,8 @@ Set 1 coarse crossing on the final database
 -------------------------------------------
 
 ``report_checks`` at slow on the final database with its slow extraction (the flow's timer, func): the worst path into the set 1 coarse macro's port B registers keeps +2.34 ns of setup (``u_buf1.coarse_b_addr_q[5]``), and the worst path into the port B pins +6.55 ns (``B_WEN``), against +2.486 and +6.568 ns on the second route's routed database.
+
+Repeat from the repaired database
+---------------------------------
+
+With every database of the clock stage, the last repair and the port net names moved out of the build folder and their checksums removed, ``make b-views`` rebuilt them from the repair stage's database on 8 threads (clock-pin slew 384 s, rounds 792, 423 and 358 s, last repair 505 s, then the port nets, the final database, GDS and views). The new final database, GDS, netlist and every hand-off view have the same SHA-256 as those that the recorded sign-off run judged (final database 51156721...), and the LEF, Liberty and SDC views equal views_2.0/.
