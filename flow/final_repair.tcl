@@ -4,7 +4,8 @@
 # routed database since the repair stage, whose repair estimated it below the limit) and
 # hold at fast 0.029975 ns against the goal of 0.03 ns, since the rounds repair hold to
 # exactly 0.03 ns. this stage repairs the electrical limits with revision B's margins after
-# global routing and hold in every mode to 0.04 ns, then routes the changed nets and
+# global routing and hold in every mode to 0.04 ns, moves spare cells that earlier
+# legalizations took away from their cluster back to it, then routes the changed nets and
 # extracts every corner
 source flow/kit.tcl
 source flow/db_procs.tcl
@@ -55,6 +56,36 @@ foreach mode $modes {
   puts "final_repair: $mode hold [nanoseconds [sta::worst_slack_cmd min]] ns, $mended delay cells at endpoints left over"
   step_done "repair_timing hold $mode"
 }
+
+# spare clusters
+# the legalizations of the stages after placement moved one tie cell (spare_04_tie0) 31.9 um
+# from the middle of its cluster, past the spare check's 30 um: a spare cell more than 25 um
+# from the middle of its cluster goes back to that middle and is legalized with the changed
+# cells, and its nets are routed again
+set spare_clusters [dict create]
+foreach inst [$::block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    dict lappend spare_clusters $cluster $inst
+  }
+}
+set regathered 0
+dict for {cluster insts} $spare_clusters {
+  set points [lmap inst $insts {center $inst}]
+  set middle_x [mean [lmap point $points {lindex $point 0}]]
+  set middle_y [mean [lmap point $points {lindex $point 1}]]
+  foreach inst $insts point $points {
+    lassign $point x y
+    set gap [expr {hypot($x - $middle_x, $y - $middle_y)}]
+    if {$gap <= 25.0} continue
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$middle_x - [um [$master getWidth]] / 2.0}]] \
+      [dbu [expr {$middle_y - [um [$master getHeight]] / 2.0}]]
+    dict set ::movable [$inst getName] 1
+    incr regathered
+    puts [format "final_repair: %s %.1f um from the middle of spare cluster %s, moved back" [$inst getName] $gap $cluster]
+  }
+}
+puts "final_repair: $regathered spare cells moved back to their cluster"
 
 legalize_changed
 step_done "detailed_placement"

@@ -177,10 +177,27 @@ $(B_BACKEND)/final_repair/final.odb: $(B_DIR)/final_repair.sha
 	  SPEF_PREFIX=$(B_BACKEND)/clock_eco_3/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/final_repair)
 	@grep -h '^final_repair: \(before\|after\)' $(B_DIR)/logs/final_repair.log
 
+# two macro clock lead rounds (flow/clock_lead.tcl) after the last repair, each on the
+# extraction of the one before: cells of a port group's macro clock path and of its flops'
+# tree swapped in place until its macro pins lie inside the lead window and the skew limit at
+# slow; they come last since every reroute before them moved the leads by up to 0.04 ns
+.PHONY: b-clock-lead
+
+b-clock-lead: $(B_BACKEND)/clock_lead_2/final.odb
+
+$(eval $(call b_checksums,clock_lead,$(B_BACKEND)/final_repair/final.odb flow/clock_lead.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/clock_lead_2/final.odb: $(B_DIR)/clock_lead.sha
+	$(call b_stage,flow/clock_lead.tcl,clock_lead_1,ROUND=1 DB_IN=$(B_BACKEND)/final_repair/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/final_repair/after DB_OUT=$(B_BACKEND)/clock_lead_1/final.odb ECO_DIR=$(B_BACKEND)/clock_lead_1)
+	$(call b_stage,flow/clock_lead.tcl,clock_lead_2,ROUND=2 DB_IN=$(B_BACKEND)/clock_lead_1/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_lead_1/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_lead_2)
+	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $(B_DIR)/logs/clock_lead_[12].log
+
 # each port's net takes the port's name, so that the netlist written from the database is right
-$(eval $(call b_checksums,port_nets,$(B_BACKEND)/final_repair/final.odb flow/port_nets.tcl flow/kit.tcl))
+$(eval $(call b_checksums,port_nets,$(B_BACKEND)/clock_lead_2/final.odb flow/port_nets.tcl flow/kit.tcl))
 $(B_BACKEND)/port_nets.odb: $(B_DIR)/port_nets.sha
-	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_BACKEND)/final_repair/final.odb DB_OUT=$@)
+	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_BACKEND)/clock_lead_2/final.odb DB_OUT=$@)
 	@grep -h '^port_nets:' $(B_DIR)/logs/port_nets.log
 
 # the final database of revision B, its parasitics, GDS and hand-off views
