@@ -190,13 +190,13 @@ The plan for revision B (:doc:`plan`, Revision B) was worked through against the
      - high
      - Spares serve a change of a few tens of gates and one or two flops on a control or decision net, and a change inside the one-cycle loop needs a base-layer change. About 2% of the logic cells are spares, in about 70 clusters.
      - the spare list and grid check (distance from every logic cell to its nearest cluster), and the layout picture with the spares marked
-     - passed on the placed and on the final database: 70 clusters, every logic cell within 180.4 um (runs/revision_b_flow.rst, runs/revision_b_placed.png, runs/revision_b_routed.png); on the final database one tie cell of a cluster lies 31.9 um from the cluster's middle against the check's own 30 um (signoff/pending)
+     - passed on the placed and on the final database: 70 clusters, every logic cell within 180.4 um (runs/revision_b_flow.rst, runs/revision_b_placed.png, runs/revision_b_routed.png); on the final database every spare cell lies within 22.8 um of its cluster's middle, after the last repair moved five cells that earlier legalizations had taken up to 31.9 um away back to their clusters (runs/revision_b_clock.rst)
    * - D3
      - With a lead of 0.30 ns, a flop spread of 0.29 ns and a port group whose flops are the earliest, skew is 0.59 ns, over a bar of 0.57 ns, and a lead of 0.34 ns gives 0.63 ns, over the requirement. Revision A asked for at least 0.15 ns of lead at fast, where it measured 0.081 to 0.214 ns and the specification asks only for a positive lead.
      - high
      - Each port group's flop mean lies within 0.22 ns of the latest flop, so the spread stays within 0.27 ns. The lead at typical and fast need only be positive.
      - the clock-tree check at three corners on the routed database before any later stage
-     - open: on the routed database before any later stage (fourth route) insertion 2.879 ns, skew 0.733 ns and spread 0.508 ns at slow, 24 of 44 macro pins outside the lead window (runs/revision_b_flow.rst); after the clock stage on the routed database insertion 2.895 ns and spread 0.268 ns at slow, skew 0.642 ns and 13 of 44 macro pins outside the window (0.351 to 0.408 ns), positive leads at typical and fast (runs/revision_b_clock.rst)
+     - open: on the routed database before any later stage (fourth route) insertion 2.879 ns, skew 0.733 ns and spread 0.508 ns at slow, 24 of 44 macro pins outside the lead window (runs/revision_b_flow.rst); on the final database, after the clock stage, the last repair and the macro clock lead rounds on the routed database, insertion 2.896 ns, skew 0.493 ns and spread 0.270 ns at slow, every macro pin inside the lead window (0.252 to 0.339 ns) and positive leads at typical and fast (runs/revision_b_clock.rst)
    * - D4
      - Comparing revision A's placement hash in CI adds about 9.5 minutes to revision B's own flow and takes CI to 25 to 35 minutes, yet covers 3 of 23 databases. Revision B's changes (tree settings, corner scaling in shared procedures) touch the later ones, and the release 2.0 run builds revision B only, so a slip in revision A's tree database would first show when a metal change to revision A parts starts.
      - high

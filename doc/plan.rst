@@ -425,7 +425,7 @@ Clock tree
 
 The tree keeps revision A's structure (root in the central channel, gates near the root of each unit and port group) and is built with the fitted clock values. Macro clock pins lead their port group's flops by 0.3 ns within 0.05 ns at slow and by a positive margin at typical and fast. With a lead of 0.30 ns and flops that spread by 0.29 ns, a port group whose flops are the earliest would give 0.59 ns of skew, over the 0.57 ns bar, so each port group's flop mean must lie within 0.22 ns of the latest flop, which holds the spread to 0.27 ns. On the routed database, before any later stage, insertion is at most 2.85 ns and skew at most 0.57 ns at slow and every macro lead is in its window. A later stage may still correct what routing changed, and its record names each fix and its cause. A gate whose flops lie in two groups more than 600 um apart gets a copy on the same clock and enables for the smaller group, so that no gate reaches across the core, and after the gates have moved their enables are buffered again toward their new places. The enable of the readout gate, which ``pix_ready`` decides 4.35 ns into the cycle, is built beside the east pins.
 
-The routed tree did not reach these bars at its stage (runs/revision_b_flow.rst), so a clock stage follows the repair stage on the routed database. It first mends the clock-pin slew: a flop that the tree builder hung on a branch net moves to a nearby leaf of its gate or gets a leaf of its own, and a leaf buffer that stands far from its flops moves beside them, with any far group of its flops on another leaf or on a copy fed at the same depth (``flow/clock_split.tcl``). Revision A's three clock balance rounds (``flow/clock_eco.tcl``, runs/backend_clock_eco.rst) then move late leaves and flops, pad early gates and leaves and set the macro leads, with the same windows: flops at slow within 2.62 to 2.91 ns and leads within 0.26 to 0.34 ns. Each round repairs hold, routes the changed nets and extracts every corner, and its log names each change (runs/revision_b_clock.rst). A last repair (``flow/final_repair.tcl``) then clears the electrical limits with the margins of the route stage and repairs hold to 0.04 ns, since the rounds leave it at exactly the goal of 0.03 ns, and each port's net takes the port's name (``flow/port_nets.tcl``), so that the netlist written from the database keeps the scan input buffers in their place.
+The routed tree did not reach these bars at its stage (runs/revision_b_flow.rst), so a clock stage follows the repair stage on the routed database. It first mends the clock-pin slew: a flop that the tree builder hung on a branch net moves to a nearby leaf of its gate or gets a leaf of its own, and a leaf buffer that stands far from its flops moves beside them, with any far group of its flops on another leaf or on a copy fed at the same depth (``flow/clock_split.tcl``). Revision A's three clock balance rounds (``flow/clock_eco.tcl``, runs/backend_clock_eco.rst) then move late leaves and flops, pad early gates and leaves and set the macro leads, with the same windows: flops at slow within 2.62 to 2.91 ns and leads within 0.26 to 0.34 ns. Each round repairs hold, routes the changed nets and extracts every corner, and its log names each change (runs/revision_b_clock.rst). A last repair (``flow/final_repair.tcl``) then clears the electrical limits with the margins of the route stage, repairs hold to 0.04 ns, since the rounds leave it at exactly the goal of 0.03 ns, and moves any spare cell more than 25 um from the middle of its cluster back to it. Two macro clock lead rounds follow as the last stages that route (``flow/clock_lead.tcl``), since every reroute moves the leads by up to about 0.04 ns: for each port group within 0.01 ns of its bounds at slow (leads 0.25 to 0.35 ns, first macro pin at most 0.6 ns before the latest flop, flops within 2.91 ns, setup at least +0.25 ns), cells of its macro clock path, of the top of its flops' tree and its leaf buffers are swapped in place, judged by the timer on the extracted wires that a swap keeps, then hold is repaired to 0.04 ns and the swapped cells' nets are routed and extracted. Last, each port's net takes the port's name (``flow/port_nets.tcl``), so that the netlist written from the database keeps the scan input buffers in their place.
 
 Margins
 ~~~~~~~

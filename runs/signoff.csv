@@ -24,19 +24,19 @@ hilsa_zb_b,bench_idle_start_ns,40686
 hilsa_zb_b,bench_line_cycles,1448
 hilsa_zb_b,bench_partial_line_cycles,290
 hilsa_zb_b,bench_readout_cycles,480
-hilsa_zb_b,cell_area_um2,962253
+hilsa_zb_b,cell_area_um2,962628
 hilsa_zb_b,core_area_um2,4.73353e+06
 hilsa_zb_b,die_area_um2,5.12017e+06
 hilsa_zb_b,excepted_endpoints,1256
 hilsa_zb_b,exceptions,12
-hilsa_zb_b,hold_slack_ns,0.035437
+hilsa_zb_b,hold_slack_ns,0.037962
 hilsa_zb_b,max_delays_ns,8.7
 hilsa_zb_b,period_ns,8.7
-hilsa_zb_b,power_mw,51.9366
-hilsa_zb_b,setup_slack_ns,0.327322
+hilsa_zb_b,power_mw,51.9146
+hilsa_zb_b,setup_slack_ns,0.331307
 hilsa_zb_b,synth_cells,37381
 hilsa_zb_b,timed_endpoints,53358
-hilsa_zb_b,wire_length_um,3.8425e+06
+hilsa_zb_b,wire_length_um,3.84305e+06
 hilsa_zb_eco,bench_backtofront_line_cycles,1632
 hilsa_zb_eco,bench_idle_end_ns,84186
 hilsa_zb_eco,bench_idle_start_ns,40686
