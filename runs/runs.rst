@@ -259,9 +259,9 @@ without the macros.
      - 0 router violations, 0 antenna nets
      - not recorded
      - revision_b_clock.rst
-   * - revision B, fourth route with the clock stage, last repair and port net names (final database)
+   * - revision B, fourth route with the clock stage, last repair and port net names (final database of commit 9a4a102)
      - eco/rtl.patch on 33b4859
-     - recorded sign-off run, SIGNOFF PASS, 30 passed
+     - recorded sign-off run, SIGNOFF PASS, 30 passed; own clock-tree check missed at slow (skew 0.642 ns, 13 macro leads)
      - +0.327 (sign-off)
      - 0.000
      - +0.035 at fast (sign-off)
@@ -269,6 +269,16 @@ without the macros.
      - 0 router violations, DRC 3 of 3 items
      - 962,253
      - revision_b_signoff.rst
+   * - revision B, fourth route with the clock stage, last repair with the spare step, macro clock lead rounds and port net names (final database of commit f49a8f7)
+     - eco/rtl.patch on 33b4859
+     - recorded sign-off run, SIGNOFF PASS, 30 passed; own clock-tree check passed at every corner (skew 0.493 ns at slow)
+     - +0.331 (sign-off)
+     - 0.000
+     - +0.038 at fast (sign-off)
+     - 0
+     - 0 router violations, DRC 3 of 3 items
+     - 962,628
+     - revision_b_signoff.rst, revision_b_clock.rst
    * - revision A rebuilt from an empty build folder with the revision B scripts (commit 2d225b8)
      - 33b4859, eco/rtl.patch for the depth-test ECO
      - depth-test ECO database, 23 stage databases equal to release 1.0's

@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 <img src="runs/revision_b_routed.png" alt="revision B final layout, spare clusters in red and strip crossings in cyan" width="640">
 
-Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst); its clock tree still misses the plan's skew and macro-lead bars at slow, so release 2.0 is not made yet.
+Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, whose clean-checkout release run is recorded in runs/release_2.0.rst.
 
 ## Releases
 
@@ -18,26 +18,26 @@ Revision A's releases are rebuilt in a clean checkout of their commit: `make sig
 
 ## Targets and figures
 
-Revision A's figures are those of release 1.1's sign-off (runs/release_1.1.rst, runs/revision_a.rst). Revision B's are from its final database, built by the flow of commit 9a4a102: the recorded sign-off run (runs/revision_b_signoff.rst) and `make b-own-checks` on the same database (runs/revision_b_clock.rst).
+Revision A's figures are those of release 1.1's sign-off (runs/release_1.1.rst, runs/revision_a.rst). Revision B's are from its final database, built by the flow of commit f49a8f7: the recorded sign-off run (runs/revision_b_signoff.rst) and `make b-own-checks` on the same database (runs/revision_b_clock.rst).
 
 | target | specification | revision A (release 1.1) | revision B (final database) |
 |---|---|---|---|
-| clk_core setup | 8.70 ns at slow, 5% OCV; revision B's goal +0.20 ns | +0.062 ns | +0.327 ns (sign-off), goal met |
-| hold | every mode at slow and fast; revision B's goal +0.03 ns at fast | +0.025 ns | +0.035 ns (sign-off), goal met |
-| insertion delay | at most 3.0 ns; revision B's stage bar 2.85 ns | 2.908 / 1.866 / 1.288 ns at slow / typical / fast | 2.895 ns at slow after the clock stage; 2.879 ns on the routed database before it, over the stage bar |
-| skew | at most 0.6 ns; revision B's stage bar 0.57 ns | 0.530 ns at slow | 0.642 ns at slow, missed (0.733 ns before the clock stage) |
-| flop spread | 0.3 ns budget; revision B's bar 0.27 ns | 0.286 ns at slow | 0.268 ns at slow (0.508 ns before the clock stage) |
-| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window | 13 of 44 pins at 0.351 to 0.408 ns at slow, missed; positive at typical and fast |
-| clock-pin slew | 150 ps at typical | 112.6 ps worst | 125.3 ps worst |
+| clk_core setup | 8.70 ns at slow, 5% OCV; revision B's goal +0.20 ns | +0.062 ns | +0.331 ns (sign-off), goal met |
+| hold | every mode at slow and fast; revision B's goal +0.03 ns at fast | +0.025 ns | +0.038 ns (sign-off), goal met |
+| insertion delay | at most 3.0 ns; revision B's stage bar 2.85 ns | 2.908 / 1.866 / 1.288 ns at slow / typical / fast | 2.896 / 1.833 / 1.232 ns at slow / typical / fast on the final database; 2.879 ns at slow on the routed database before the later stages, over the stage bar |
+| skew | at most 0.6 ns; revision B's stage bar 0.57 ns | 0.530 ns at slow | 0.493 / 0.335 / 0.247 ns at slow / typical / fast (0.733 ns at slow on the routed database before the later stages, over the stage bar) |
+| flop spread | 0.3 ns budget; revision B's bar 0.27 ns | 0.286 ns at slow | 0.270 ns at slow (0.508 ns before the clock stage) |
+| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window | 44 of 44 pins in the window at slow (0.252 to 0.339 ns); positive at typical and fast |
+| clock-pin slew | 150 ps at typical | 112.6 ps worst | 137.8 ps worst (sign-off) |
 | electrical | Liberty and SDC limits, a buffer at each port | pass | pass, 28 of 28 items |
 | clock gating | at least 95% of flops behind gates | 99.72% | 99.72% (8,174 of 8,197, 70 spare flops apart) |
-| hold cell area | under 10%; revision B under 5% | 3.14% | 2.95% (28,346 of 962,253 um2) |
-| idle power | standard cells at most 15% of full load | 4.94% | 5.06% (2.376 of 46.976 mW) |
-| partial-load power | at most 55% of full load | 31.00% | 30.92% (18.591 of 60.125 mW) |
+| hold cell area | under 10%; revision B under 5% | 3.14% | 2.99% (28,820 of 962,628 um2) |
+| idle power | standard cells at most 15% of full load | 4.94% | 5.06% (2.377 of 46.951 mW) |
+| partial-load power | at most 55% of full load | 31.00% | 30.91% (18.579 of 60.100 mW) |
 | IR drop | 1.6% per rail at full load | 0.295% VDD, 0.250% VSS | 0.265% VDD, 0.249% VSS |
-| current density | the technology LEF's DC limits | 22.1% worst | 16.7% worst (Metal1) |
+| current density | the technology LEF's DC limits | 22.1% worst | 16.1% worst (Metal1) |
 | scan shift, four-state, memory BIST, views | pass on the final netlist | pass | pass (BIST 89.7 us, views within 0.65 ps) |
-| spares | about 2% of logic cells, every cell within about 200 um | none | 630 cells in 70 clusters, worst logic cell 180.4 um away |
+| spares | about 2% of logic cells, every cell within about 200 um | none | 630 cells in 70 clusters, worst logic cell 180.4 um away, every spare within 22.8 um of its cluster's middle |
 | sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 32 passed (release run) | SIGNOFF PASS, 30 passed, recorded |
 
 ## Use
@@ -53,6 +53,7 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mut
 | `make b-place`, `make b-cts`, `make b-route` | revision B's stages under build/b, each redone only when its inputs' content changes |
 | `make b-route-checks` | on revision B's routed database before any later stage: the clock tree at three corners against the stage bars, the tail of the wire estimates, the strip crossings and `signoff run --only electrical,clocks` |
 | `make b-clock` | revision B's clock stage on the repaired database: the clock-pin slew stage and three clock balance rounds |
+| `make b-clock-lead` | revision B's last repair (electrical limits, hold to 0.04 ns, spare cells back to their clusters) and two macro clock lead rounds after it |
 | `make b-final`, `make b-gds`, `make b-views`, `make b-release-views` | revision B's last repair, port net names, final database, GDS and hand-off views, and their copy into views_2.0/ |
 | `make b-own-checks` | every own check on revision B's final database (after its sign-off run) |
 | `make eco-signoff` | release 1.1: revision A's release database, the depth-test ECO, its views, sign-off run and own checks |
@@ -81,8 +82,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Revision B's final database passed its recorded sign-off run (runs/revision_b_signoff.rst) and every own check but the clock tree at slow: skew 0.642 ns against 0.6 ns, and 13 of 44 macro clock pins lead their flops by 0.351 to 0.408 ns against 0.35 ns. Their groups' own pins spread by up to 0.08 ns, which the balance rounds' pads of about 0.12 ns cannot set (runs/revision_b_clock.rst). Release 2.0 waits on that and on its clean-checkout run.
-* The clock tree missed its stage bars on the routed database before any later stage (insertion 2.879 ns, skew 0.733 ns, spread 0.508 ns at slow, runs/revision_b_flow.rst). A clock stage on the routed database mends it: the clock-pin slew (51 flop pins over 0.18 ns at slow, worst 0.412 ns, to six at 0.182 to 0.187 ns) and revision A's three balance rounds (flops from 2.366-2.842 to 2.627-2.895 ns at slow), then a last repair and the port net names (runs/revision_b_clock.rst).
+* Revision B's final database passed its recorded sign-off run (runs/revision_b_signoff.rst) and every own check, the clock tree at all three corners included (skew 0.493 ns at slow, every macro lead in its window). The set 0 depth port B group keeps only 0.002 ns to the lead window's lower end, since its macro pins spread by 0.082 ns against the window's 0.1 ns (runs/revision_b_clock.rst).
+* The clock tree missed its stage bars on the routed database before any later stage (insertion 2.879 ns, skew 0.733 ns, spread 0.508 ns at slow, runs/revision_b_flow.rst). Later stages on the routed database mend it: the clock-pin slew (51 flop pins over 0.18 ns at slow, worst 0.412 ns, to six at 0.182 to 0.187 ns), revision A's three balance rounds (flops from 2.366-2.842 to 2.627-2.895 ns at slow), a last repair, two macro clock lead rounds with cells swapped in place (13 macro pins from 0.351-0.408 ns into the window, skew from 0.642 to 0.493 ns) and the port net names (runs/revision_b_clock.rst). The clock-pin slew at typical rose to 137.8 ps from the lead rounds' smaller leaf buffers, under the 150 ps limit.
 * The wire estimates are fitted to revision A's extraction (runs/wire_calibration.rst). On revision B's routed database all 7 nets within 15% of a limit had estimates below 0.8 of their extraction, so the tail bar is not met.
 * The scan stage names the nets of the buffered scan inputs so that `write_verilog` writes a wrong netlist; revision B's last stage renames them. Mending it in the scan stage would change a script that revision A reads and call for another rebuild of revision A.
 * Open items stand in signoff/pending. The design review's rows for revision B (doc/design_review.rst, section Revision B) give the state of each fault with its run.
