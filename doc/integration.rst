@@ -442,6 +442,13 @@ Revision B is a new layout of release 1.1's function on the same die, pins, supp
 
 It carries 70 clusters of spare cells on a grid over the rows, with extra clusters in the central channel and under the AHB corner, so that every logic cell lies within about 200 um of a cluster. Each cluster holds an inverter, a buffer, NAND2, NOR2, AOI21, OAI21, XNOR2, MUX2 and a scan flop, named ``spare_<cluster>_<kind>``, with every input on a tie-low cell and every output open. The spare flops have their clock and reset pins tied low and are in no scan chain. Spares serve a metal-only change on a control or decision net: a few tens of gates and one or two flops within a unit. A change inside the one-cycle compare-and-forward loop of the lanes, such as release 1.1's less-or-equal test (about 120 XOR and XNOR gates beside the forwarded bits), needs a base-layer change, because a spare cell 200 um away adds more wire to that loop than its slack allows. The spare cells are part of the cell count and of the idle power.
 
+Its views are under views_2.0/, written from revision B's final database one corner a session (``make b-views``, ``make b-release-views``). Against views_1.1/:
+
+* the LEF abstract is the same file,
+* the SDC of the func and bist modes differ in the reference pins of the port delays, which name the register nearest the mean clock arrival of this layout, and in the names of the tie cells that the exceptions list; the shift SDC is the same apart from the reference pins,
+* the Liberty views carry this layout's port timing and clock latency (insertion 2.896, 1.833 and 1.232 ns at slow, typical and fast, runs/revision_b_clock.rst),
+* the netlist, GDS and SPEF are listed in views_2.0/listed_views.txt with their size and checksum; a GDS written again carries the same shapes with other dates in its library and structure headers.
+
 Chip requirements
 -----------------
 
