@@ -45,7 +45,7 @@ Every other check passed as well: design, size, crossings, placement, antenna, b
 
 The clock-pin slew rose from 125.3 ps to 137.8 ps against the earlier run below, from the leaf buffers that the lead rounds made ``sg13g2_buf_4``. DRC ran the kit's deck with density not checked, and LVS and DRC take the macros as the kit's black boxes.
 
-The project's own checks on the same database (``make b-own-checks``, started at 07:43 UTC after the run, exit status 0 at 08:03) all passed: the clock tree at slow, typical and fast (insertion 2.896, 1.833 and 1.232 ns, skew 0.493, 0.335 and 0.247 ns, flop spread 0.270, 0.186 and 0.151 ns, all 44 macro leads within 0.25 to 0.35 ns at slow and positive at typical and fast), gating 99.72% (8,174 of 8,197 flops, the 70 spare flops apart), hold cells 2.99% (28,820 of 962,628 um2), TopMetal2 spacing, idle 5.06% (2.377 of 46.951 mW) and partial load 30.91% (18.579 of 60.100 mW), IR drop 0.265% VDD and 0.249% VSS at full load with the drop map, current density 16.1% of the limit at worst (Metal1), scan shift through every chain, four-state on RTL and netlist, memory BIST of both sets, all 14 macros, on the final netlist (89.7 us), the Liberty views against flat timing within 0.65 ps, and random start.
+The project's own checks on the same database (``make b-own-checks``, started at 07:43 UTC after the run, exit status 0 at 08:03) all passed: the clock tree at slow, typical and fast (insertion 2.896, 1.833 and 1.232 ns, skew 0.493, 0.335 and 0.247 ns, flop spread 0.270, 0.186 and 0.151 ns, all 44 macro leads within 0.25 to 0.35 ns at slow and positive at typical and fast), gating 99.72% (8,174 of 8,197 flops, the 70 spare flops apart), hold cells 2.99% (28,820 of 962,628 um2), TopMetal2 spacing, idle 5.06% (2.377 of 46.951 mW) and partial load 30.91% (18.579 of 60.100 mW), IR drop 0.265% VDD and 0.249% VSS at full load with the drop map, current density 16.7% of the limit at worst (Metal1, VSS), scan shift through every chain, four-state on RTL and netlist, memory BIST of both sets, all 14 macros, on the final netlist (89.7 us), the Liberty views against flat timing within 0.65 ps, and random start.
 
 Earlier recorded run (flow of commit 9a4a102)
 ---------------------------------------------

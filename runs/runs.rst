@@ -279,6 +279,16 @@ without the macros.
      - 0 router violations, DRC 3 of 3 items
      - 962,628
      - revision_b_signoff.rst, revision_b_clock.rst
+   * - release 2.0: revision B from an empty build folder in a clone of commit d6dea6b (runs brought forward from 376efb0 and f49a8f7)
+     - eco/rtl.patch on 33b4859
+     - ``make signoff`` and two ``--release`` runs, SIGNOFF PASS, 31 passed; 22 databases equal to the workspace's
+     - +0.331 (sign-off)
+     - 0.000
+     - +0.038 at fast (sign-off)
+     - 0
+     - DRC 3 of 3 items
+     - 962,628
+     - release_2.0.rst
    * - revision A rebuilt from an empty build folder with the revision B scripts (commit 2d225b8)
      - 33b4859, eco/rtl.patch for the depth-test ECO
      - depth-test ECO database, 23 stage databases equal to release 1.0's

@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 <img src="runs/revision_b_routed.png" alt="revision B final layout, spare clusters in red and strip crossings in cyan" width="640">
 
-Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, whose clean-checkout release run is recorded in runs/release_2.0.rst.
+Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, whose release runs are recorded in runs/release_2.0.rst; the single uninterrupted clean-checkout run of `make signoff` is still to be made.
 
 ## Releases
 
@@ -13,8 +13,9 @@ Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1
 | 1.0 | 953fb1f | revision A, first release | `make signoff` in a clean checkout, then `signoff run signoff/hilsa_zb.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_1.0.rst) |
 | 1.0.1 | 25df1d2 | revision A with the back-end procedures in files by purpose; same layout and figures | the same, from an empty build folder, every stage database equal to release 1.0's (runs/release_1.0.1.rst) |
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
+| 2.0 | d6dea6b | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | revision B built from an empty build folder in a clone brought forward from 376efb0, then `make signoff` and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed; the single uninterrupted clean-checkout run is still to be made (runs/release_2.0.rst) |
 
-Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). `make signoff` builds revision B, the layout planned for release 2.0.
+Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). `make signoff` builds revision B, the layout of release 2.0.
 
 ## Targets and figures
 
@@ -35,7 +36,7 @@ Revision A's figures are those of release 1.1's sign-off (runs/release_1.1.rst, 
 | idle power | standard cells at most 15% of full load | 4.94% | 5.06% (2.377 of 46.951 mW) |
 | partial-load power | at most 55% of full load | 31.00% | 30.91% (18.579 of 60.100 mW) |
 | IR drop | 1.6% per rail at full load | 0.295% VDD, 0.250% VSS | 0.265% VDD, 0.249% VSS |
-| current density | the technology LEF's DC limits | 22.1% worst | 16.1% worst (Metal1) |
+| current density | the technology LEF's DC limits | 22.1% worst | 16.7% worst (Metal1, VSS) |
 | scan shift, four-state, memory BIST, views | pass on the final netlist | pass | pass (BIST 89.7 us, views within 0.65 ps) |
 | spares | about 2% of logic cells, every cell within about 200 um | none | 630 cells in 70 clusters, worst logic cell 180.4 um away, every spare within 22.8 um of its cluster's middle |
 | sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 32 passed (release run) | SIGNOFF PASS, 30 passed, recorded |
@@ -46,7 +47,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 690 s on 8 threads on this machine (commit 66b6988).
+It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 913 s on this machine while a sign-off run shared it (commit d226bdf).
 
 | target | what it builds |
 |---|---|
