@@ -289,6 +289,16 @@ without the macros.
      - DRC 3 of 3 items
      - 962,628
      - release_2.0.rst
+   * - release 2.0: a clean clone of commit 69b84da, empty build folder, ``make signoff`` then ``--release`` in one script
+     - eco/rtl.patch on 33b4859
+     - ``make signoff`` (SIGNOFF PASS, 31 passed, every own check) and ``--release`` (SIGNOFF PASS, 31 passed); 22 databases equal to the workspace's
+     - +0.331 (sign-off)
+     - 0.000
+     - +0.038 at fast (sign-off)
+     - 0
+     - DRC 3 of 3 items
+     - 962,628
+     - release_2.0.rst
    * - revision A rebuilt from an empty build folder with the revision B scripts (commit 2d225b8)
      - 33b4859, eco/rtl.patch for the depth-test ECO
      - depth-test ECO database, 23 stage databases equal to release 1.0's
