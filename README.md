@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 913 s on this machine while a sign-off run shared it (commit d226bdf).
+It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copy of release 1.1 (`make eco-function-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 922 s on this machine (commit e347c8b, which changed only records and docs against the release commit).
 
 | target | what it builds |
 |---|---|
