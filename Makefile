@@ -27,6 +27,7 @@ all: gds bench
 -include eco/blank/checks.mk
 -include scripts/revision_b/revision_b_check.mk
 -include scripts/worst_paths/worst_paths.mk
+-include scripts/blank_mutants/blank_mutants.mk
 
 # test command of the repository, run by CI
 ci: function-check eco-function-check blank-bench-check revision-a-check revision-b-check b-ci-flow

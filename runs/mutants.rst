@@ -91,3 +91,27 @@ The ECO's configuration draws its mutants from the patched copy of the RTL, and 
    * - 104
      - ``u_fine_walk.second_q`` never reset
      - 103
+
+Release 2.1
+-----------
+
+The line blank configuration draws its mutants from the patched copy of the RTL. In its recorded sign-off run (runs/blank_signoff.rst) 29 of 30 were caught over all modules and 15 of 20 in control logic; every survivor is one of the released survivors above under a new number, and none lies in the logic that the line blank patch adds.
+
+Since the draw need not fall on the few lines that the patch adds, those lines were also given 20 hand-written mutants, one line each: the ``CTRL`` bit's reset, write, read-back and output, the held bit of the configuration crossing, the core's copy, readout's line copy and the lane select. ``make blank-mutant-probe`` (scripts/blank_mutants/probe.py) builds the patched bench with Verilator on each mutated copy and runs its twelve runs; a mutant is caught when a run fails, crashes or hangs, and the unmutated copy must pass every run first. Its run at commit e649522 on the workspace's patched copy (1,385 s, two mutants at a time on two threads each) caught 18 of 20; its report is runs/blank_mutant_probe.txt. The probe was seen to fail twice on a bad input: on the released RTL, where the unmutated copy fails every run (``ID`` and the blank tests), and on a copy where one mutant's line had an extra space, so that its text was not found.
+
+Two mutants survived, both of the core's copy of ``blank`` in the crossing (``cfg_blank_q``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run sees it
+   * - cdc_core_no_reset
+     - ``cfg_blank_q`` loses its reset
+     - ``cfg_blank_q`` loads at the same gated edge as ``cfg_valid_q``, and both reset together. A line is sent only after a swap, a swap only after a rendered line has ended, and a span is accepted only while ``cfg_valid`` is 1 (``span_accept_enable`` in line control). So after power-up and after each core reset, the first line that readout sends follows a configuration load, which writes ``cfg_blank_q``, and its reset value reaches no port. Found by reading the RTL; not proved.
+   * - cdc_core_reset_1
+     - ``cfg_blank_q`` resets to 1
+     - as above
+
+The bench may not reach inside the design (the sign-off's rules for a bench), so no test can be added that sees these two through the ports. They stay listed here as survivors.

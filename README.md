@@ -67,6 +67,7 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mut
 | `make signoff-a` | release 1.0.1: revision A's GDS, sign-off run and own checks |
 | `make revision-a-check`, `make stage-hashes` | revision A's floorplan and grid against the release and the digest of its later stages' inputs; every stage database against release 1.0's |
 | `make revision-b-check` | the digest of every file that revision B's stages read against release 2.0's (runs/revision_b_digest.txt) |
+| `make blank-mutant-probe` | 20 hand-written mutants of the line blank logic against the patched bench (runs/blank_mutant_probe.txt, runs/mutants.rst) |
 | `make worst-paths` | the worst setup and hold path of each mode and corner from a sign-off run folder (`WORST_PATHS_RUN`, default build/signoff/hilsa_zb_b) into `WORST_PATHS_FILE` (default runs/worst_paths_2.0.txt) |
 | `make bench`, `make model` | the testbench on the RTL through sign-off; the Murphi protocol models (needs rumur) |
 
