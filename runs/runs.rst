@@ -329,3 +329,13 @@ without the macros.
      - DRC 3 of 3 items
      - 962,628
      - blank_signoff.rst
+   * - release 2.1: clean clone of e649522 from an empty build folder, ``make signoff`` (revision B and the patch, both sign-off runs, every own check on both), then both ``--release`` runs, on 8 threads
+     - eco/blank/rtl.patch on eco/rtl.patch on 33b4859
+     - both databases equal to the recorded ones; ``signoff run signoff/hilsa_zb_blank.toml --release``: SIGNOFF PASS, 32 passed; ``signoff run signoff/hilsa_zb_b.toml --release``: SIGNOFF PASS, 31 passed
+     - +0.331 (sign-off)
+     - 0.000
+     - +0.038 at fast (sign-off)
+     - 0
+     - DRC 3 of 3 items
+     - 962,628
+     - release_2.1.rst

@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 <img src="runs/revision_b_routed.png" alt="revision B final layout, spare clusters in red and strip crossings in cyan" width="640">
 
-Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, signed off by `make signoff` and a `--release` run in a clean checkout with an empty build folder (runs/release_2.0.rst). Release 2.1 adds a line blank (`CTRL` bit 2) to release 2.0's database in metal alone, from 33 of its spare cells (runs/blank_eco.rst, runs/blank_eco_patch.png).
+Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, signed off by `make signoff` and a `--release` run in a clean checkout with an empty build folder (runs/release_2.0.rst). Release 2.1 adds a line blank (`CTRL` bit 2) to release 2.0's database in metal alone, from 33 of its spare cells (runs/blank_eco.rst, runs/blank_eco_patch.png), and is signed off by its clean-checkout run (runs/release_2.1.rst).
 
 ## Releases
 
@@ -14,13 +14,13 @@ Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1
 | 1.0.1 | 25df1d2 | revision A with the back-end procedures in files by purpose; same layout and figures | the same, from an empty build folder, every stage database equal to release 1.0's (runs/release_1.0.1.rst) |
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
 | 2.0 | 69b84da | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | `make signoff` in a clean checkout from an empty build folder (SIGNOFF PASS, 31 passed, and every own check), then `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.0.rst) |
-| 2.1 | not yet released | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | recorded sign-off run of the patched database, SIGNOFF PASS, 31 passed, and every own check on it (runs/blank_signoff.rst); the clean-checkout release run is still to be made |
+| 2.1 | e649522 | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | `make signoff` in a clean checkout from an empty build folder (both databases built, both sign-off runs SIGNOFF PASS and every own check on both), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8`: SIGNOFF PASS, 32 passed, and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.1.rst) |
 
-Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). Release 2.0 is rebuilt in a clean checkout of 69b84da, or of the head of main, by `make signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_b.toml --release -j 8`.
+Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). Release 2.0 is rebuilt in a clean checkout of 69b84da by `make signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_b.toml --release -j 8`. Release 2.1 is rebuilt in a clean checkout of e649522, or of the head of main, by `make signoff` from an empty build folder (about 4 h 20 min on 8 threads), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8` and `signoff run signoff/hilsa_zb_b.toml --release -j 8`.
 
 ## Targets and figures
 
-The figures are those of release 2.1's patched database (runs/blank_eco.rst): its recorded sign-off run (runs/blank_signoff.rst) and `make blank-own-checks` on the same database. Revision B's figures of release 2.0 are in runs/release_2.0.rst and runs/revision_b_signoff.rst. The patch moves none of its timing, clock, power and IR figures by more than 1 ps or 0.01 percentage points, and adds 6,951 um of wire.
+The figures are those of release 2.1's patched database (runs/blank_eco.rst): its recorded sign-off run (runs/blank_signoff.rst) and `make blank-own-checks` on the same database, both repeated with equal figures by the release run (runs/release_2.1.rst). Revision B's figures of release 2.0 are in runs/release_2.0.rst and runs/revision_b_signoff.rst. The patch moves none of its timing, clock, power and IR figures by more than 1 ps or 0.01 percentage points, and adds 6,951 um of wire.
 
 | target | specification | release 2.1 (patched database) |
 |---|---|---|
@@ -32,6 +32,7 @@ The figures are those of release 2.1's patched database (runs/blank_eco.rst): it
 | flop spread | 0.3 ns budget | 0.270 ns at slow |
 | macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window at slow (0.252 to 0.339 ns), no lead moved by more than 0.001 ns |
 | clock-pin slew | 150 ps at typical | 137.8 ps worst (sign-off) |
+| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | 37,615 cells after synthesis (sign-off `synth_cells`), within the bar |
 | electrical | Liberty and SDC limits, a buffer at each port | pass, 28 of 28 items |
 | clock gating | at least 95% of flops behind gates | 99.72% (8,178 of 8,201, 66 spare flops apart) |
 | hold cell area | under 10%; revision B under 5% | 2.99% (28,820 of 962,628 um2) |
@@ -49,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copies of release 1.1 and release 2.1 (`make eco-function-check`, `make blank-bench-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), the digest of the files that revision B's stages read against release 2.0's (`make revision-b-check`, runs/revision_b_digest.rst), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 922 s on this machine (commit e347c8b, which changed only records and docs against the release commit).
+It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copies of release 1.1 and release 2.1 (`make eco-function-check`, `make blank-bench-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), the digest of the files that revision B's stages read against release 2.0's (`make revision-b-check`, runs/revision_b_digest.rst), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 998 s on this machine (commit ea66bd9, beside the release run of release 2.1).
 
 | target | what it builds |
 |---|---|
@@ -91,7 +92,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Release 2.1 is not yet released: its patched database passed its recorded sign-off run and every own check (runs/blank_signoff.rst), and the clean-checkout run of `make signoff` with both `--release` runs is still to be made.
+* Release 2.1 (commit e649522) is signed off by its clean-checkout run: `make signoff` rebuilt both databases equal to the recorded ones, and both `--release` runs ended SIGNOFF PASS (runs/release_2.1.rst).
 * The patch is 33 spare cells and metal, with every other wire held but six data nets that blocked a new pin (runs/blank_eco.rst, runs/blank_eco_patch.png).
 * The held blank bit needed a chain of ten spare gates for hold in shift, where the crossing exceptions are off (runs/blank_eco.rst).
 * Release 2.0 (commit 69b84da) is signed off by its clean-checkout run (runs/release_2.0.rst), and CI guards that its stage inputs are unchanged (runs/revision_b_digest.rst).
@@ -101,4 +102,5 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 * Revision B's wire estimates miss the tail bar on its routed database (runs/wire_calibration.rst, runs/revision_b_flow.rst; signoff/pending).
 * The scan stage names the nets of the buffered scan inputs so that `write_verilog` writes a wrong netlist, and revision B's last stage renames them (runs/revision_b_clock.rst).
 * The slow and fast SPEF scale the kit's single nominal extraction, so they are estimates, and the sign-off `power_mw` averages the whole bench run (runs/power_ir.rst).
+* 18 of 20 hand mutants of the line blank logic are caught; the two survivors, the core copy's reset lost or at 1, reach no port by reading of the RTL (runs/mutants.rst, runs/blank_mutant_probe.txt).
 * Mutant survivors of the released logic are listed in runs/mutants.rst, and revision A's account is in runs/revision_a.rst.
