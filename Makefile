@@ -7,7 +7,7 @@ FUNCTION_CORES ?= 6
 
 .PHONY: all ci revision-a-check function-check mutants-check bench signoff signoff-b signoff-a eco-signoff own-checks stage-hashes clean
 
-all: gds bench
+all: c-gds c-bench-check
 
 # model, flow and views fragments
 -include model/model.mk
@@ -28,9 +28,10 @@ all: gds bench
 -include scripts/revision_b/revision_b_check.mk
 -include scripts/worst_paths/worst_paths.mk
 -include scripts/blank_mutants/blank_mutants.mk
+-include flow/revision_c.mk
 
-# test command of the repository, run by CI
-ci: function-check eco-function-check blank-bench-check revision-a-check revision-b-check b-ci-flow
+# test command of the repository, run by CI: release 3.0's source and revision C through placement
+ci: c-function-check c-ci-flow
 
 # revision A in CI: its floorplan and grid databases against the release's, and the digest of
 # every file that its later stages read against the recorded one
@@ -51,17 +52,11 @@ bench:
 OWN_CHECKS := backend-checks four-state scan-sim power-budgets power-reports ir-reports current-density \
   bist-gatesim views-check random-start
 
-# release 2.1: revision B to GDS, its views, its sign-off run and every own check on it, then
-# the line blank patched into revision B's database, its views, its sign-off run and every own
-# check on it; every step runs past a miss, and the status is that of all of them
-signoff: b-gds
-	$(MAKE) b-views
-	signoff run $(B_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	$(MAKE) -k b-own-checks || status=1; \
-	$(MAKE) blank-src blank-synth blank-gds && $(MAKE) blank-views || status=1; \
-	signoff run $(BLANK_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k blank-own-checks || status=1; \
-	exit $$status
+# release 3.0: revision C to GDS, its views, its sign-off run and every own check on it
+signoff: c-signoff
+
+# the targets below build earlier releases, which are rebuilt as released only at their own
+# commits (README, Releases)
 
 # release 2.0: revision B alone
 signoff-b: b-gds

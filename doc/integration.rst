@@ -1,7 +1,7 @@
 Hilsa-ZB integration
 ====================
 
-``hilsa_zb`` is handed over as one flat hard block with a die of 3157.44 x 1621.62 um (5.12 mm2). It sits between the span setup engine on its west side and the video timing block on its east side, with the AHB fabric and the test controller to the south. The block uses every routing layer from Metal1 to TopMetal2, so chip-level routing passes around it. The figures below are taken from the final layout (after the clock balance stage), its hand-off views and the sign-off run on it.
+``hilsa_zb`` is handed over as one flat hard block with a die of 3157.44 x 1621.62 um (5.12 mm2). It sits between the span setup engine on its west side and the video timing block on its east side, with the AHB fabric and the test controller to the south. The block uses every routing layer from Metal1 to TopMetal2, so chip-level routing passes around it. The clock latency, insertion delay and port timing are those of release 2.1, the layout handed over, and the other figures are release 1.0's unless a section names its release.
 
 Pins
 ----
@@ -108,16 +108,18 @@ Clock          Func, bist   Shift       Driver assumed at the pin
 ``hclk``       20.0 ns      40 ns       a buffer of ``sg13g2_buf_8`` strength
 =============  ===========  ==========  ========================================================
 
-The two clocks are asynchronous, and no phase or frequency relation between them is assumed. The chip's clock tree must balance each clock pin against the latency below, which is the arrival of the rising edge at the block's register clock pins measured from the pin, without the 5% OCV derate. The Liberty view carries the same figures as its clock tree path arcs, for both edges.
+The two clocks are asynchronous, and no phase or frequency relation between them is assumed. The chip's clock tree must balance each clock pin against the latency below, which is the arrival of each edge at the block's register clock pins measured from the pin, without the 5% OCV derate. The Liberty views carry these figures as their clock tree path arcs.
 
-=============  ==================  ==================  ==================
-Clock          Slow (ns)           Typical (ns)        Fast (ns)
-=============  ==================  ==================  ==================
-``clk_core``   2.161 to 2.665      1.369 to 1.722      0.922 to 1.199
-``hclk``       1.191 to 1.272      0.766 to 0.820      0.517 to 0.574
-=============  ==================  ==================  ==================
+=============  =====  ==================  ==================  ==================
+Clock          Edge   Slow (ns)           Typical (ns)        Fast (ns)
+=============  =====  ==================  ==================  ==================
+``clk_core``   rise   2.186 to 2.654      1.374 to 1.690      0.913 to 1.145
+``clk_core``   fall   2.132 to 2.609      1.359 to 1.676      0.909 to 1.138
+``hclk``       rise   1.176 to 1.266      0.747 to 0.814      0.506 to 0.571
+``hclk``       fall   1.163 to 1.382      0.744 to 0.899      0.501 to 0.614
+=============  =====  ==================  ==================  ==================
 
-The clock-tree check of ``make backend-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.908 ns at slow against the 3.0 ns limit.
+The clock-tree check of ``make blank-backend-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.896 ns at slow against the 3.0 ns limit.
 
 Port budgets
 ------------
@@ -167,7 +169,7 @@ The constraints of each mode count the port budgets from the mean clock arrival 
 
 The budgets hold in the func and bist modes, and the shift row applies in shift. The minimum input and output delay is 0 ns for every port. ``pix_ready`` drives the output advance and the readout clock gate enable inside the block, which leaves 4.09 ns from its arrival to the registers. ``span_ready`` and ``pix_valid`` come straight from registers.
 
-At the chip level the block is timed from its Liberty view, whose figures count from the edge at the block's clock pin. The table gives the worst of each interface over its pins and edges, from the flat timing of the routed block on the hand-off SPEF, without derate and uncertainty, with ideal input transitions and with the loads above. Setup and hold are the check times at the pin, and the clock-to-output time includes the clock's insertion delay.
+At the chip level the block is timed from its Liberty view, whose figures count from the edge at the block's clock pin. The table gives the worst arc of each interface over its pins and edges in the Liberty views, without derate and uncertainty. Clock-to-output times are read at the loads above plus the pin's own capacitance. Setup and hold are the check times at the pin, and the clock-to-output time includes the clock's insertion delay. The Liberty view carries the recovery and removal times as setup and hold arcs of the reset pins.
 
 .. list-table::
    :header-rows: 1
@@ -180,66 +182,66 @@ At the chip level the block is timed from its Liberty view, whose figures count 
      - Fast (ns)
    * - ``span_valid``, ``span_data``
      - setup
-     - 0.698
-     - 0.332
-     - 0.120
+     - 0.636
+     - 0.311
+     - 0.114
    * - ``span_valid``, ``span_data``
      - hold
-     - 1.958
-     - 1.269
-     - 0.871
+     - 1.694
+     - 1.097
+     - 0.774
    * - ``pix_ready``
      - setup
-     - 0.627
-     - 0.416
-     - 0.290
+     - 0.657
+     - 0.381
+     - 0.225
    * - ``pix_ready``
      - hold
-     - 2.148
-     - 1.371
-     - 0.924
+     - 2.006
+     - 1.267
+     - 0.855
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
      - setup
-     - 0.183
-     - 0.055
-     - 0.010
+     - 0.895
+     - 0.506
+     - 0.300
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
      - hold
-     - 0.889
-     - 0.577
-     - 0.407
+     - 0.628
+     - 0.418
+     - 0.309
    * - ``hresetn``
      - recovery
-     - 2.147
-     - 1.243
-     - 0.735
+     - 1.964
+     - 1.138
+     - 0.671
    * - ``hresetn``
      - removal
-     - 0.699
-     - 0.489
-     - 0.360
+     - 0.604
+     - 0.424
+     - 0.316
    * - ``rst_core_n``
      - recovery
-     - -1.372
-     - -0.887
-     - -0.615
+     - -1.459
+     - -0.932
+     - -0.638
    * - ``span_ready``
      - clock to output
-     - 3.149
-     - 1.976
-     - 1.316
+     - 3.278
+     - 2.041
+     - 1.349
    * - ``pix_valid``, ``pix_eol``, ``pix_line``, ``pix_data``
      - clock to output
-     - 4.875
-     - 3.013
-     - 1.948
+     - 4.527
+     - 2.845
+     - 1.891
    * - ``hrdata``
      - clock to output
-     - 6.207
-     - 3.668
-     - 2.286
+     - 7.179
+     - 4.187
+     - 2.586
 
-Because the input paths are short, the hold times at the pins are close to the block's insertion delay. The chip's tree meets them by balancing each clock pin against the latency given under Clocks, after which the budgets of the first table apply. ``rst_core_n`` has no removal arc, because its assertion is asynchronous and its release is synchronized inside the block.
+Because the input paths are short, the hold times at the pins are a large part of the block's insertion delay. The chip's tree meets them by balancing each clock pin against the latency given under Clocks, after which the budgets of the first table apply. ``rst_core_n`` has no removal arc, because its assertion is asynchronous and its release is synchronized inside the block.
 
 Resets
 ------
@@ -258,7 +260,7 @@ Resets
      - 2 ``hclk`` cycles, clock running
      - synchronous to ``hclk``, as the AHB fabric releases it
 
-Both resets are asserted asynchronously and may be applied alone or together, in any order. ``clk_core`` must run through the 4 cycles of ``rst_core_n``, because every clock gate is held open during reset and the flops behind the gates take their reset values on those edges. ``hresetn`` is used directly by the ``hclk`` flops, so its release must meet the recovery time above at the block's ``hclk`` pin. The outcome of each reset alone is given in :ref:`interface-resets`. In ``test_mode`` the block passes ``rst_core_n`` to its flops without synchronizing it, so the test controller must release it away from a ``clk_core`` edge.
+Both resets are asserted asynchronously and may be applied alone or together, in any order. ``clk_core`` must run through the 4 cycles of ``rst_core_n``, because the clock gates are held open during reset and the flops behind them take their reset values on those edges. The two gates that load the held words of the crossings are the exception and stay shut. ``hresetn`` is used directly by the ``hclk`` flops, so its release must meet the recovery time above at the block's ``hclk`` pin. The outcome of each reset alone is given in :ref:`interface-resets`. In ``test_mode`` the block passes ``rst_core_n`` to its flops without synchronizing it, so the test controller must release it away from a ``clk_core`` edge.
 
 Test
 ----
@@ -424,7 +426,7 @@ Figures that rest on the slow and fast SPEF are therefore estimates.
 Release 1.1
 -----------
 
-Release 1.1 adds the less-or-equal depth test, selected by ``CTRL`` bit 1 (``depth_leq``, reset 0), and ``ID`` reads 0x485A0101 (:doc:`interface`, Depth test rule). With ``depth_leq`` at 0 the block behaves as release 1.0. The change is a patch of release 1.0's routed layout, so the die, the pins and their order, the supply taps, the clocks, the resets, the port budgets and the BIST procedure are those given above, and the chip needs no change for it beyond the new views. The figures of this document are release 1.0's, and release 1.1's are in runs/release_1.1.rst.
+Release 1.1 adds the less-or-equal depth test, selected by ``CTRL`` bit 1 (``depth_leq``, reset 0), and ``ID`` reads 0x485A0101 (:doc:`interface`, Depth test rule). With ``depth_leq`` at 0 the block behaves as release 1.0. The change is a patch of release 1.0's routed layout, so the die, the pins and their order, the supply taps, the clocks, the resets, the port budgets and the BIST procedure are those given above, and the chip needs no change for it beyond the new views. Release 1.1's figures are in runs/release_1.1.rst.
 
 Its views are under views_1.1/, beside release 1.0's under views/, and are built by ``make depth-eco-views`` from the ECO database. Against release 1.0's views:
 

@@ -253,7 +253,7 @@ A span is transferred at a rising edge of ``clk_core`` at which ``span_valid`` a
 * the core's run state is 0 and the last accepted span was an ``eol`` span (or none was accepted since reset or BIST),
 * the span queue is full.
 
-The span queue holds 4 spans. Behind it, setup and the block generator take one span a cycle and cut it into blocks of 8 pixels (block b holds pixels 8b to 8b+7), from the first block that the span draws to the last. An ``eol`` span adds one more block after its blocks, the line's token, which comes alone when the span draws nothing. The next span is taken in the cycle in which the coarse test takes the last block of the span before it, token included, and a span that gives no block stays one cycle. One block a cycle is offered to the coarse test, which holds every block it has taken in one of 8 data slots. A block enters only at an edge at which a slot is free. While it waits, the spans behind it wait too, the queue fills and ``span_ready`` falls. The coarse test also keeps its blocks in order in a ring of 16 positions, which is larger than the 8 slots need, so only the slots hold a block back.
+The span queue holds ``SPAN_QUEUE_DEPTH`` spans (a parameter of ``hilsa_zb`` from 4 to 10, 4 as delivered), and setup holds one more while a line waits for the swap. Behind the queue, setup and the block generator take one span a cycle and cut it into blocks of 8 pixels (block b holds pixels 8b to 8b+7), from the first block that the span draws to the last. An ``eol`` span adds one more block after its blocks, the line's token, which comes alone when the span draws nothing. The next span is taken in the cycle in which the coarse test takes the last block of the span before it, token included, and a span that gives no block stays one cycle. One block a cycle is offered to the coarse test, which holds every block it has taken in one of 8 data slots. A block enters only at an edge at which a slot is free. While it waits, the spans behind it wait too, the queue fills and ``span_ready`` falls. The coarse test also keeps its blocks in order in a ring of 16 positions, which is larger than the 8 slots need, so only the slots hold a block back.
 
 The table counts from the edge e at which a block enters and the edge t at which the fine walk takes it. The walk takes a block that was not dropped at the first edge t at which its decision has been made (t >= e + 6), every older block has been taken or was dropped at an earlier edge, and the walk took no block other than a token at edge t - 1. A walked block therefore keeps the walk busy for two cycles and a token for one.
 
@@ -267,7 +267,7 @@ first entry into the slot of a walked block    t + 4
 first entry into the slot of a token           t + 3
 =============================================  =======
 
-The first block of a line enters 3 edges after its render cycles start to count, and the line ends 9 edges after the walk takes its token, so ``LAST_LINE_CYCLES`` is 12 more than the number of edges from the entry of the first block to the take of the token. A line of n dropped blocks therefore takes n + 18 cycles and a line of n walked blocks 2n + 18. A line takes longer than both when walked blocks hold the slots. For example, one-block spans in rounds of 5 walked and 5 dropped blocks take 12 cycles a round, because the fourth and fifth dropped blocks of a round wait for the slots of its first walked block (free at edge 10 of the round) and its first dropped block (edge 11).
+The first block of a line enters 3 edges after its render cycles start to count, and one edge later for each span ahead of it that gives no block. The line ends 9 edges after the walk takes its token, so ``LAST_LINE_CYCLES`` is 12 more than the number of edges from the entry of the first block to the take of the token, plus one for each such span. A line of n dropped blocks therefore takes n + 18 cycles and a line of n walked blocks 2n + 18. A line takes longer than both when walked blocks hold the slots. For example, one-block spans in rounds of 5 walked and 5 dropped blocks take 12 cycles a round, because the fourth and fifth dropped blocks of a round wait for the slots of its first walked block (free at edge 10 of the round) and its first dropped block (edge 11).
 
 Pixel port
 ~~~~~~~~~~
@@ -285,7 +285,7 @@ Registers
 ========  ====================  ======  ==========  ==============================================
 Offset    Name                  Access  Reset       Fields
 ========  ====================  ======  ==========  ==============================================
-0x000     ``ID``                RO      see text    identification: 0x485A0100 in release 1.0, 0x485A0101 in releases 1.1 and 2.0, 0x485A0102 in release 2.1
+0x000     ``ID``                RO      see text    identification: 0x485A0100 in release 1.0, 0x485A0101 in releases 1.1 and 2.0, 0x485A0102 in release 2.1, 0x485A0103 in release 3.0
 0x004     ``CTRL``              RW      0           [0] run, [1] ``depth_leq`` (release 1.1), [2] ``blank`` (release 2.1)
 0x008     ``BACKGROUND``        RW      0           [23:0] {R, G, B}
 0x00C     ``BIST_CTRL``         WO      reads 0     [0] start, [1] set 0, [2] set 1
@@ -294,7 +294,7 @@ Offset    Name                  Access  Reset       Fields
 0x018     ``LINES``             RO      0           lines ended in render
 0x01C     ``SPANS``             RO      0           spans accepted
 0x020     ``BLOCKS_DROPPED``    RO      0           blocks dropped by the coarse test
-0x024     ``BLOCKS_WALKED``     RO      0           blocks walked by the fine walk
+0x024     ``BLOCKS_WALKED``     RO      0           blocks walked by the fine walk, line tokens not counted
 0x028     ``OVERRUNS``          RO      0           lines whose render took more than 1,550 cycles
 0x02C     ``TAG_ERRORS``        RO      0           spans with a tag mismatch
 0x030     ``LAST_LINE_CYCLES``  RO      0           render cycles of the last ended line
@@ -324,7 +324,7 @@ Bit     Field             Meaning
 7       ``clearing``      the clear after reset or after BIST is in progress
 ======  ================  =====================================================================
 
-The first snapshot after ``rst_core_n`` shows ``clearing`` = 1 and every other field 0. A start is refused when the core's run state is 1, when the core is not idle, or when no set is selected. After a write that requests a start, ``bist_busy`` reads 1 and ``bist_done`` reads 0 until the first snapshot captured after the start's transfer has completed. The other BIST fields keep showing the snapshot meanwhile, so software waits for ``bist_busy`` = 0 before it reads ``bist_refused``, ``bist_fail`` and ``BIST_FAIL``. An accepted start clears ``bist_refused`` and ``BIST_FAIL``.
+The first snapshot after ``rst_core_n`` shows ``clearing`` = 1 and every other field 0. A start is refused when the core's run state is 1, when the core is not idle, when no set is selected, or while BIST runs, in which case the run goes on. A start that crosses to the core in the same transfer as a ``CTRL`` write is judged with that write's ``run``, and a start written right after ``CTRL`` = 0 to a running, idle core is therefore taken. After a write that requests a start, ``bist_busy`` reads 1 and ``bist_done`` reads 0 until the first snapshot captured after the start's transfer has completed. The other BIST fields keep showing the snapshot meanwhile, so software waits for ``bist_busy`` = 0 before it reads ``bist_refused``, ``bist_fail`` and ``BIST_FAIL``. An accepted start clears ``bist_refused`` and ``BIST_FAIL``.
 
 Latency
 ~~~~~~~
@@ -353,7 +353,7 @@ Port                            While its domain is in reset
 
 No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is at the first ``hclk`` edge after ``hresetn`` rises is taken normally. A span offered in the first cycle after ``rst_core_n`` rises waits until ``span_ready`` rises.
 
-A reset of ``clk_core`` alone returns the core to its defaults, clears both sets and every counter, and drops the spans and the partly sent line that it held. The span source should resume at the start of a line, because the next accepted span starts a new line. The ``hclk`` side sends its held ``CTRL`` and ``BACKGROUND`` to the core again with no software action, and the core then runs with them. A BIST start in flight is lost and is not repeated, and the first snapshot after the reset shows ``bist_busy`` = 0 and ``bist_done`` = 0. While ``rst_core_n`` is low no snapshot arrives, so the snapshot registers keep their last values until the first snapshot after the reset.
+A reset of ``clk_core`` alone returns the core to its defaults, clears both sets and every counter, and drops the spans and the partly sent line that it held. The span source should resume at the start of a line, because the next accepted span starts a new line. The ``hclk`` side sends its held ``CTRL`` and ``BACKGROUND`` to the core again with no software action, and the core then runs with them. A BIST start in flight, or written while ``rst_core_n`` is low, is lost and is not repeated, and the first snapshot after the reset shows ``bist_busy`` = 0 and ``bist_done`` = 0. While ``rst_core_n`` is low no snapshot arrives, so the snapshot registers keep their last values until the first snapshot after the reset.
 
 A reset of ``hclk`` alone returns ``CTRL`` and ``BACKGROUND`` to 0, and the ``hclk`` side sends them to the core once the reset ends, so a running core stops at the next line boundary and later lines use a black background. The core's counters and state are unchanged. Until the first snapshot after ``hresetn``, the snapshot registers read either 0 or the last snapshot before the reset.
 
@@ -387,7 +387,7 @@ Contention and ordering
    * - ``rst_core_n`` against a configuration or snapshot transfer
      - no transfer is lost or repeated, both sides agree afterwards, and the configuration is sent again
    * - ``hresetn`` against a configuration or snapshot transfer
-     - no transfer is lost or repeated, both sides agree afterwards, and ``CTRL`` and ``BACKGROUND`` return to 0 in the core too
+     - no transfer is lost or repeated, both sides agree afterwards, ``CTRL`` and ``BACKGROUND`` return to 0 in the core too, and a BIST start written within one transfer round before ``hresetn`` falls either runs or is lost
    * - ``rst_core_n`` and ``hresetn`` together
      - both sides return to defaults, and the core stays stopped until software sets ``CTRL.run``
    * - a ``BACKGROUND`` write during a line

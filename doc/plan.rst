@@ -152,7 +152,7 @@ Clock gates are ``sg13g2_slgcp_1`` cells wrapped in ``hilsa_clock_gate``, with `
 
 The macro clock pins lead their port flops by a designed 0.3 ns, held within 0.05 ns at slow. At typical and fast the lead follows from the tree and must stay positive, so that no macro is clocked after its flops. The lead is built by the tree as an offset and is checked at every corner. It gives the read path and the macro input hold their margins, as derived under :ref:`plan-budgets`.
 
-Every gate is held open while the reset of its domain is asserted. The registers behind it then see clock edges during reset, so each of them reaches its reset value whatever state it started in, which the gate-level simulation from random start states relies on. A held line (a span waiting in the queue for the swap, or a word waiting on ``pix_ready``) needs no clock, and the queue's and the readout's gates close while they wait.
+Every gate but two is held open while the reset of its domain is asserted. The registers behind it then see clock edges during reset, so each of them reaches its reset value whatever state it started in, which the gate-level simulation from random start states relies on. The two exceptions are the gates that load the held words of the crossings, the configuration word on ``hclk`` and the snapshot word on ``clk_core``. Each stays shut while its own domain is in reset, so a word never changes while the other clock may be capturing it. A held line (spans waiting for the swap, or a word waiting on ``pix_ready``) needs no clock. While one waits, the queue's and the readout's gates close, and setup's gate stays open only because setup holds the first span of the waiting line at its input. The receiver may hold ``pix_ready`` low for as long as it likes, so the idle clock check of ``hilsa_zb`` allows setup's gate while setup holds such a span.
 
 A few flops stay on the ungated ``clk_core`` tree, so that an idle block can wake:
 
@@ -163,16 +163,18 @@ A few flops stay on the ungated ``clk_core`` tree, so that an idle block can wak
 
 The held data registers of the crossings are loaded through their own gate, because about 380 snapshot bits on the ungated tree would take most of the 5% of flops that may stay ungated. Each gate's enable is its unit's busy term or its wake-up terms from the ungated group. ``span_valid`` drives the span queue's gate enable directly. ``pix_ready`` drives the output registers' advance enable and the readout gate's enable directly, so the edge at which a gated readout wakes is the edge of the transfer and no word is sent twice. An idle block (no spans, ``pix_ready`` low, no AHB write) has every unit gate closed and wakes on ``span_valid``, on ``pix_ready`` and on an AHB write.
 
+.. _plan-resets:
+
 Resets
 ------
 
 ``rst_core_n`` is asserted asynchronously and released through ``hilsa_reset_sync`` in ``clk_core``. ``hresetn`` is asserted asynchronously and released synchronously to ``hclk`` by the fabric, as the AMBA 3 AHB-Lite Protocol Specification requires in its chapter Clock and Reset, so the ``hclk`` flops use it directly with recovery and removal timed. A two-flop synchronizer on ``hresetn`` would keep the slave in reset for two edges after the master starts, and a write in that window would be lost.
 
-Every ``clk_core`` flop that holds control state is cleared as soon as ``rst_core_n`` falls. The minimum length of 4 ``clk_core`` cycles gives the two synchronizer flops at least two rising edges with the reset asserted, whatever the phase of the assertion, and leaves two cycles for the insertion delay of the reset tree. The minimum length of 2 ``hclk`` cycles for ``hresetn`` lets every ``hclk`` flop and the AHB master see the reset over one full cycle. The crossings need no extra length, because each side waits after its own reset until it sees the other side's acknowledge low before it starts a request. A reset that falls in the middle of a macro access may corrupt the accessed word. This is harmless, because both sets are cleared after ``rst_core_n`` and a color word is read only where depth was written in the same line.
+Every ``clk_core`` flop that holds control state is cleared as soon as ``rst_core_n`` falls. The minimum length of 4 ``clk_core`` cycles gives the two synchronizer flops at least two rising edges with the reset asserted, whatever the phase of the assertion, and leaves two cycles for the insertion delay of the reset tree. The minimum length of 2 ``hclk`` cycles for ``hresetn`` lets every ``hclk`` flop and the AHB master see the reset over one full cycle. The crossings need no extra length. The ``hclk`` side starts a request only when it sees the core's acknowledge low, and the core's acknowledge and request synchronizer come out of ``rst_core_n`` high, so a request raised before or during a core reset is acknowledged once it has dropped and is never loaded. A reset that falls in the middle of a macro access may corrupt the accessed word. This is harmless, because both sets are cleared after ``rst_core_n`` and a color word is read only where depth was written in the same line.
 
-Configuration (run, background and the BIST start with its set mask) moves from ``hclk`` to ``clk_core`` as held data qualified by a four-phase request and acknowledge handshake through ``hilsa_sync``. Status and counter snapshots move back the same way, one after the other without a pause. The held data registers have no asynchronous reset and only the request and acknowledge flops are reset, so a reset on one side never changes data that the other clock is capturing.
+Configuration (run, background and the BIST start with its set mask) moves from ``hclk`` to ``clk_core`` as held data qualified by a four-phase request and acknowledge handshake through ``hilsa_sync``. Status and counter snapshots move back the same way, one after the other without a pause. The held data registers have no reset, and the gate that loads each of them stays shut while its own domain is in reset, so a reset on either side never changes data that the other clock may be capturing.
 
-A reset of ``clk_core`` alone returns the core to its defaults and clears both sets. Its snapshots then report configured at 0, and the ``hclk`` side answers such a snapshot by sending its held configuration again with no software action. The resend carries the BIST start at 0, so a BIST start is never repeated. The core keeps ``span_ready`` low until the configuration has arrived and both sets are cleared. A reset of ``hclk`` alone returns ``CTRL`` and ``BACKGROUND`` to their defaults, and the ``hclk`` side sends them once its reset ends, so a running core stops at the next line boundary. Status, run state and BIST state are always read from the core's snapshot, never from the ``hclk`` copy. The port-level outcomes are listed in :ref:`interface-resets`.
+A reset of ``clk_core`` alone returns the core to its defaults and clears both sets. Its snapshots then report configured at 0, and the ``hclk`` side answers such a snapshot by sending its held configuration again with no software action. The resend carries the BIST start at 0, so a BIST start is never repeated. The ``hclk`` side also sees the core reset through a synchronizer of its own and drops a start that is waiting or in flight, together with its pending flag and start tag, so the start is lost and the first snapshot after the reset shows neither busy nor done. The core keeps ``span_ready`` low until the configuration has arrived and both sets are cleared. A reset of ``hclk`` alone returns ``CTRL`` and ``BACKGROUND`` to their defaults, and the ``hclk`` side sends them once its reset ends, so a running core stops at the next line boundary. Status, run state and BIST state are always read from the core's snapshot, never from the ``hclk`` copy. The port-level outcomes are listed in :ref:`interface-resets`.
 
 Modes
 -----
@@ -212,7 +214,7 @@ M5       up         r0
 
 This is ten operations a word for each background, so a run over the 512-word macros takes at least 10,240 cycles, about 89 us. Each collar drives its macro's 32 ``BIST_DIN`` bits from one net for the even bits and one for the odd bits, and all 32 ``BIST_BM`` bits from one net, with hold fixed before that fan-out. A failing read sets the macro's sticky fail bit.
 
-The datasheet of RM_IHPSG13_2P_512x32_c2_bm_bist, section Operation Tables, allows no access in the cycle before or after a change of ``BIST_EN``, so every ``MEN`` and ``BIST_MEN`` is held low for one cycle on each side of such a change. ``span_ready`` and ``pix_valid`` are low while BIST runs. When it finishes, line control resets the roles, the render and the readout state and clears both sets, and the display set starts out as sent.
+The datasheet of RM_IHPSG13_2P_512x32_c2_bm_bist, section Operation Tables, allows no access in the cycle before or after a change of ``BIST_EN``, so every ``MEN`` and ``BIST_MEN`` is held low for one cycle on each side of such a change. ``span_ready`` and ``pix_valid`` are low while BIST runs. When it finishes, line control resets the roles, the render and the readout state and clears both sets, and the display set starts out as sent. Line control counts the cycle in which BIST reports its finish as part of BIST, because the clear starts one edge later, so no span is accepted and no line starts between the two.
 
 After a ``BIST_CTRL`` start, the ``hclk`` side sets a pending flag and reports busy until the first snapshot captured after the start's transfer has completed, so a status read right after a start never returns the previous run's result. A start that ``rst_core_n`` cuts off is not repeated, and the first snapshot after that reset shows neither busy nor done.
 
@@ -391,6 +393,8 @@ The equality and the AND-OR term are in the single cycle that ends at e+3, after
 
 In the layout the patch sits at the root of each decision net, the last gate before the buffers that carry ``win`` to a lane's history and write enable, and ``survive`` to the coarse test's slot logic. Each bit of the equality is an XNOR placed beside the driver of its forwarded bit, so the forwarded word takes one short extra load a bit. The groups and halves of the term follow the bits' places, since a lane's word lies spread over up to 500 um. Where the strict win ends in an AND-OR-invert gate (lanes 0 and 1) an ``sg13g2_a21o_2`` after it takes the term. Where it ends in a NAND2 (lanes 2 and 3, with the least slack) an ``sg13g2_a21oi_2`` on the NAND2's inputs and the term replaces it, so that the strict path gains no stage. The patch is 222 cells, the six flops among them, and it removes the two NAND2 cells. At slow the routed compare-and-forward loop keeps 0.112 ns in lane 3 (0.257 ns released), its worst lane, and the coarse drop gains 0.455 ns (runs/backend_depth_eco.rst).
 
+.. _plan-revision-b:
+
 Revision B (release 2.0)
 ------------------------
 
@@ -471,6 +475,15 @@ Metal only
 ~~~~~~~~~~
 
 Only the new and changed nets are routed (``flow/blank_route.py``). Every other signal wire is held: for the route its net becomes special with the same shapes as special wires, and afterwards the net takes its own wire back unchanged. A held net whose wire blocks a pin of a changed net, as the route's violations name it, is released and routed afresh in a next round with unchanged pins, and the run record lists each one. A clock net is never released, and the spare behind such a block gives way to another. Antenna rules are met by layer changes on the new routes, never by diodes: a net of the patch that breaks one is routed again with no room left on Metal2 and Metal3 at global route, so that its long runs climb to Metal4 and Metal5 beside the gate. The crossing exceptions pick the held word by name, so the patch's mode constraints (``constraints/blank/``) read the released ones and add the spare flop of the held word to that word's max-delay and hold exceptions, and the configuration ``signoff/hilsa_zb_blank.toml`` names it in the word's crossing entry. Its ``[frozen]`` table keeps the base layers, placement, ports, pins, pin order, outline, TopMetal1 and TopMetal2, and the clock tree with the four new sinks excepted. The build folder is ``build/blank`` and the views go to ``views_2.1/``.
+
+Revision C (release 3.0)
+------------------------
+
+Release 3.0 corrects the crossings' behaviour in reset and the end of BIST, as described under :ref:`plan-resets`, Clocks and clock gating, and BIST, and ``ID`` reads 0x485A0103. The source is the released RTL and testbench with the patches of ``eco/``, ``eco/blank/`` and ``revision_c/`` applied to a copy, so the line blank is now ordinary logic.
+
+The corrections change the enables of two clock gates, the reset values of the configuration handshake on the core side and the reset of four ``hclk`` flops, and add a synchronizer on ``hclk``. A metal change would need flops with an asynchronous set, which the spare clusters do not hold, and new sinks on the ungated ``hclk`` tree, so release 3.0 is a new all-layer run instead. Revision C is revision B's stage scripts and settings (:ref:`plan-revision-b`) run on the new netlist, with the same outline, pins, macro placement, channels and power grid, so the abstract's pins stay where they are. Its spares are placed afresh and all are free. The sign-off configuration is ``signoff/hilsa_zb_c.toml``, on the same limits, the build folder is ``build/c`` and the views go to ``views_3.0/``.
+
+The scripts and patches of releases 1.0 to 2.1 stay in the tree. ``make signoff`` and CI build revision C only, and each earlier release is rebuilt in a clean checkout of its own commit.
 
 Targets
 -------

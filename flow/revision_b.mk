@@ -1,10 +1,21 @@
 # revision B: release 1.1's function on a new all-layer layout, under build/b
-# the stage scripts are revision A's, and each difference comes from flow/revision_b.tcl
+# the stage scripts are revision A's, and each difference comes from flow/revision_b.tcl;
+# revision C runs the same rules on its own source and folder (flow/revision_c.mk)
 B_DIR := build/b
 B_FLOW := $(B_DIR)/flow
 B_BACKEND := $(B_DIR)/backend
 B_CONFIG := signoff/hilsa_zb_b.toml
-B_OPENROAD := REVISION=b openroad -exit -no_init -threads 8
+B_REVISION := b
+B_NAME := B
+B_EXTRA_SETTINGS :=
+B_SYNTH_SOURCE := $(ECO_FLOW)/1_synth.v
+B_SRC_TARGET := eco-src
+B_RTL_FILES = $(ECO_RTL_FILES)
+B_BENCH_FILES = $(ECO_BENCH_FILES)
+B_ID = $(ECO_ID)
+B_RELEASE_VIEWS_DIR := views_2.0
+B_EARLY_OUT := build/signoff/b_early
+B_OPENROAD := REVISION=$(B_REVISION) openroad -exit -no_init -threads 8
 B_PLACE_PROCS := flow/db_procs.tcl flow/spare_procs.tcl flow/crossing_procs.tcl
 B_ROUTE_PROCS := flow/crossing_checks.tcl scripts/wire_fit/net_estimates.tcl
 
@@ -28,9 +39,10 @@ endef
 # so that a setting of the tree or routing does not redo placement; a renamed section
 # heading takes the whole file, which redoes more, never less
 define b_settings
-$(B_DIR)/settings/$(1).tcl: flow/revision_b.tcl FORCE
+$(B_DIR)/settings/$(1).tcl: flow/revision_b.tcl $(B_EXTRA_SETTINGS) FORCE
 	@mkdir -p $$(@D)
 	@awk '/^# $(2)$$$$/ {stop = 1} !stop' $$< > $$@.new
+	@$(if $(B_EXTRA_SETTINGS),cat $(B_EXTRA_SETTINGS) >> $$@.new)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call b_settings,floorplan,placement))
@@ -42,11 +54,11 @@ $(eval $(call b_settings,route,end of settings))
 define b_stage
 @mkdir -p $(B_DIR)/logs $(B_DIR)/reports
 @start=$$(date +%s); $(3) $(B_OPENROAD) $(1) > $(B_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(B_DIR)/logs/$(2).log; exit 1; }; \
-  echo "revision B: $(2) done in $$(( $$(date +%s) - start )) s"
+  echo "revision $(B_NAME): $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
 # the patched copy's synthesis, which the ECO configuration also reads
-$(B_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.v
+$(B_FLOW)/1_synth.v: $(B_SYNTH_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -96,7 +108,7 @@ b-ci-flow: $(B_FLOW)/5_place.odb
 	$(call b_stage,scripts/check_floorplan.tcl,check_floorplan,DB=$<)
 	$(call b_stage,scripts/check_spares.tcl,check_spares,DB=$<)
 	@grep -h '^spares:' $(B_DIR)/logs/check_spares.log
-	signoff run $(B_CONFIG) --early $< --out build/signoff/b_early
+	signoff run $(B_CONFIG) --early $< --out $(B_EARLY_OUT)
 
 # the routed database before any later stage: corner parasitics, the clock tree at each
 # corner against the stage bars, and the tail of the wire estimates
@@ -214,7 +226,7 @@ $(B_BACKEND)/final.odb: $(B_DIR)/finish.sha
 
 $(eval $(call b_checksums,gds,$(B_BACKEND)/final.odb flow/gds.py))
 $(B_BACKEND)/hilsa_zb.gds: $(B_DIR)/gds.sha
-	@echo "revision B: gds"
+	@echo "revision $(B_NAME): gds"
 	@klayout -b -r flow/gds.py -rd def_file=$(B_BACKEND)/hilsa_zb.def -rd gds_file=$@ \
 	  -rd lef_files="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" > $(B_DIR)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(B_DIR)/logs/gds.log; exit 1; }
@@ -222,10 +234,10 @@ $(B_BACKEND)/hilsa_zb.gds: $(B_DIR)/gds.sha
 B_VIEWS := $(B_BACKEND)/views
 
 define b_views_session
-@echo "views: revision B $(2)"
+@echo "views: revision $(B_NAME) $(2)"
 @start=$$(date +%s); $(3) DB=$(B_BACKEND)/final.odb VIEWS_DIR=$(B_VIEWS) $(BACKEND_OPENROAD) $(1) \
   > $(B_VIEWS)/logs/$(2).log 2>&1 || { tail -n 30 $(B_VIEWS)/logs/$(2).log; exit 1; }; \
-  echo "views: revision B $(2) done in $$(( $$(date +%s) - start )) s"
+  echo "views: revision $(B_NAME) $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
 b-views: $(B_BACKEND)/hilsa_zb.gds
@@ -246,7 +258,7 @@ b-views: $(B_BACKEND)/hilsa_zb.gds
 B_CHECKS_DIR := $(B_DIR)/checks
 B_CURRENT_DIR ?= build/signoff/hilsa_zb_b/ir
 B_CHECK_SETTINGS = CHECKS_DIR=$(B_CHECKS_DIR) \
-  CHECKS_RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+  CHECKS_RTL_FILES="$(B_RTL_FILES)" BENCH_FILES="$(B_BENCH_FILES)" \
   FINAL_DB=$(B_BACKEND)/final.odb FINAL_SPEF=$(B_BACKEND)/hilsa_zb.spef \
   BACKEND_CHECKS_LAYOUT=$(B_BACKEND) BACKEND_CHECKS_LOGS=$(B_CHECKS_DIR)/backend \
   BACKEND_CHECKS_REPORTS=$(B_CHECKS_DIR)/backend \
@@ -254,12 +266,12 @@ B_CHECK_SETTINGS = CHECKS_DIR=$(B_CHECKS_DIR) \
   POWER_DB=$(B_BACKEND)/final.odb POWER_SPEF=$(B_BACKEND)/hilsa_zb.spef \
   POWER_REPORTS_DIR=$(B_CHECKS_DIR)/power_reports POWER_REPORTS_SPEF=$(B_BACKEND)/after_typ.spef \
   IR_SPEF=$(B_BACKEND)/after_typ.spef CURRENT_DIR=$(B_CURRENT_DIR) \
-  BIST_SIM_NETLIST=$(B_BACKEND)/hilsa_zb.v BIST_ID=$(ECO_ID) \
+  BIST_SIM_NETLIST=$(B_BACKEND)/hilsa_zb.v BIST_ID=$(B_ID) \
   VIEWS_CHECK_VIEWS=$(B_VIEWS) VIEWS_CHECK_DB=$(B_BACKEND)/final.odb
 
 .PHONY: b-own-checks
 
-b-own-checks: eco-src
+b-own-checks: $(B_SRC_TARGET)
 	@for file in $(B_BACKEND)/final.odb $(B_BACKEND)/hilsa_zb.spef $(B_BACKEND)/hilsa_zb.v $(B_BACKEND)/hilsa_zb.gds \
 	  $(addprefix $(B_VIEWS)/,$(HANDOFF_VIEWS)); do \
 	  [ -s $$file ] || { echo "b-own-checks: $$file is missing"; exit 1; }; done
@@ -280,9 +292,9 @@ runs/revision_b_routed.png: $(B_BACKEND)/final.odb scripts/spare_picture.py
 b-release-views:
 	@cd $(B_VIEWS) && for view in $(RELEASE_VIEWS) $(LISTED_VIEWS); do \
 	  [ -s $$view ] || { echo "b-release-views: $(B_VIEWS)/$$view is missing, run make b-views"; exit 1; }; done
-	@mkdir -p views_2.0
-	@cd $(B_VIEWS) && cp $(RELEASE_VIEWS) $(CURDIR)/views_2.0/
+	@mkdir -p $(B_RELEASE_VIEWS_DIR)
+	@cd $(B_VIEWS) && cp $(RELEASE_VIEWS) $(CURDIR)/$(B_RELEASE_VIEWS_DIR)/
 	@{ echo "# written by make b-release-views from $(B_VIEWS): view, bytes, sha256"; \
 	  cd $(B_VIEWS) && for view in $(LISTED_VIEWS); do \
-	    echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1)"; done; } > views_2.0/listed_views.txt
-	@cat views_2.0/listed_views.txt
+	    echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1)"; done; } > $(B_RELEASE_VIEWS_DIR)/listed_views.txt
+	@cat $(B_RELEASE_VIEWS_DIR)/listed_views.txt
