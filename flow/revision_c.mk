@@ -8,7 +8,7 @@ C_ID := 485A0103
 C_RTL_FILES = $(shell jq -r '.files[]' revision_c/design.json)
 C_BENCH_FILES = $(shell jq -r '.bench.files[]' revision_c/design.json)
 
-.PHONY: c-src c-function-check c-bench-check c-synth c-floorplan c-place c-route c-gds c-views c-own-checks \
+.PHONY: c-src c-function-check c-bench-check c-synth c-floorplan c-place c-route c-route-checks c-gds c-views c-own-checks \
   c-ci-flow c-release-views c-signoff
 
 $(C_DIR)/src.sha: $(C_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
@@ -68,6 +68,9 @@ c-place:
 
 c-route:
 	$(C_MAKE) b-route
+
+c-route-checks:
+	$(C_MAKE) b-route-checks
 
 c-gds:
 	$(C_MAKE) b-gds
