@@ -1,0 +1,78 @@
+Revision C: the layout of release 3.0
+=====================================
+
+Revision C is release 3.0's netlist laid out by revision B's stage scripts and settings (``make c-gds``, which runs the rules of ``flow/revision_b.mk`` under ``build/c`` with ``flow/revision_c.tcl``). Every stage used 8 threads. Synthesis of the patched copy (``build/c/src``, commit a62136e) took 35 s, and the flow ran from the floorplan to the GDS in one pass with no setting changed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - global placement, spares
+     - 302
+     - 70 clusters, 630 cells, 11,558 um2 (grid 11 x 7, 45 points kept, 18 moved off macros, 14 dropped, 7 extra)
+   * - placement, scan
+     - 81, 33
+     -
+   * - tree
+     - 262, and 33 and 30 for hold in bist and shift
+     - setup -0.205 ns at slow in func (TNS -2.196 ns, on placement estimates), hold +0.046 ns at fast
+   * - route
+     - 2,004
+     - no overflow at global route (18.3% of the resources, Metal2 30.5%, Metal3 33.2%), setup -0.812 ns and hold -0.083 ns on the global routes, +0.150 and +0.096 ns after the repair, detailed routing with 0 violations
+   * - repair stage
+     - 1,329
+     - setup +0.489 ns at slow, hold +0.032 ns at fast in func, no antenna or router violation
+   * - clock-pin slew stage
+     - 842
+     - worst flop clock pin 0.318 ns before, 0.176 ns after at slow (extracted)
+   * - clock balance rounds 1 to 3
+     - 1,380, 900, 870
+     - flops at slow 2.600 to 2.998 ns after round 1, 2.622 to 2.904 ns after rounds 2 and 3 (window 2.62 to 2.91)
+   * - last repair
+     - 1,216
+     - one spare cell (spare_21_tie2, 26.2 um out) moved back to its cluster
+   * - macro clock lead rounds 1 and 2
+     - 937, 1,206
+     - 15 cells swapped in round 1; setup +0.389 ns at slow and hold +0.041 ns at fast in func after round 2
+   * - port net names, final database, GDS
+     - 4, 30
+     - 9 scan input nets renamed
+
+Routed database before the later stages
+---------------------------------------
+
+``make c-route-checks`` on the routed database, as for revision B, missed the same stage bars that revision B's did, and the later stages mend them (signoff/pending, rows ``c_clock_tree`` and ``c_tail_check``):
+
+.. code-block:: text
+
+   MISS  insertion delay 2.900 ns, limit 2.85
+   MISS  skew 0.751 ns over every sink, limit 0.57
+   MISS  flop spread 0.521 ns, budget 0.27
+   tail check: 5 of 5 nets near a limit estimated below 0.8 of their extracted load, 0 without an estimate
+   crossing_23_net23471   manhattan 683.2 um  global route 1483.2 um  ratio 2.17 MISS
+   PASS  electrical   28 of 28 items passed
+   FAIL  clocks       21 of 24 items passed
+           fail slew/func/typ_1p20V_25C: 196.51 ps (at most 150), u_buf0.color_rd_data[26]$_DFF_P_/CLK; 9 of 8203 pins over
+
+Final database
+--------------
+
+The own clock-tree check on the final database (``make c-own-checks``) passes insertion, skew and spread at slow, but five macro clock pins of three port groups lie outside the lead window of 0.25 to 0.35 ns:
+
+.. code-block:: text
+
+   ok    insertion delay 2.913 ns, limit 3.0
+   ok    skew 0.521 ns over every sink, limit 0.6
+   ok    flop spread 0.292 ns, budget 0.3
+   MISS  u_buf1.u_color1.u_macro/A_CLK       leads 227 flops of u_buf1.u_color_gate.u_cell by 0.351 ns, window 0.25 to 0.35
+   MISS  u_buf0.u_depth2.u_macro/B_BIST_CLK  leads 123 flops of u_buf0.u_depth_b_gate.u_cell by 0.249 ns, window 0.25 to 0.35
+   MISS  u_buf0.u_depth2.u_macro/B_CLK       leads 123 flops of u_buf0.u_depth_b_gate.u_cell by 0.249 ns, window 0.25 to 0.35
+   MISS  u_buf1.u_coarse.u_macro/A_BIST_CLK  leads  53 flops of u_buf1.u_coarse_a_gate.u_cell by 0.235 ns, window 0.25 to 0.35
+   MISS  u_buf1.u_coarse.u_macro/A_CLK       leads  53 flops of u_buf1.u_coarse_a_gate.u_cell by 0.235 ns, window 0.25 to 0.35
+
+The second lead round found no swap that gained on the set 1 coarse port A group ("24 sets tried, no swap gains 0.003 ns, margin now -0.015 ns"), because its macro clock path starts 2.642 ns late at slow and its 53 flops sit at 2.869 to 2.891 ns, so the lead can only grow by slowing the flops or by a faster macro clock path than the round's swaps offer. The other two groups are within 1 ps of the window after the reroute of round 2. The leads stay positive at typical and fast. The miss stands in signoff/pending (``c_macro_lead``) and is the next work on this layout: a third lead round, or a pad taken out of the set 1 coarse port A macro clock path.

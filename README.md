@@ -2,9 +2,9 @@
 
 Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator image generator that drives one 1920 x 1200, 60 Hz channel. It takes 192-bit spans on a valid/ready port, rejects hidden 8-pixel blocks against a coarse depth table, walks the rest through four pixel lanes with a depth test (strict-less, or less-or-equal with `CTRL.depth_leq`), and sends 96-bit words of four RGB pixels to the video timing block. Two ping-pong line buffers of seven SRAM macros each hold the render and display lines. An AHB-Lite slave on its own clock holds the configuration, the counters and the memory BIST controls. It is one flat block, `hilsa_zb`, on IHP SG13G2 at 115 MHz, with 14 macros and about 30,000 standard cells.
 
-<img src="runs/revision_b_routed.png" alt="revision B final layout, spare clusters in red and strip crossings in cyan" width="640">
+<img src="runs/revision_c_routed.png" alt="revision C final layout, spare clusters in red and strip crossings in cyan" width="640">
 
-Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, signed off by `make signoff` and a `--release` run in a clean checkout with an empty build folder (runs/release_2.0.rst). Release 2.1 adds a line blank (`CTRL` bit 2) to release 2.0's database in metal alone, from 33 of its spare cells (runs/blank_eco.rst, runs/blank_eco_patch.png), and is signed off by its clean-checkout run (runs/release_2.1.rst).
+Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, signed off by `make signoff` and a `--release` run in a clean checkout with an empty build folder (runs/release_2.0.rst). Release 2.1 adds a line blank (`CTRL` bit 2) to release 2.0's database in metal alone, from 33 of its spare cells (runs/blank_eco.rst, runs/blank_eco_patch.png), and is signed off by its clean-checkout run (runs/release_2.1.rst). Revision C is release 3.0: the released RTL with the patches of releases 1.1 and 2.1 and of revision_c/, which correct the crossings' behaviour in reset and the end of BIST (runs/revision_c_source.rst), laid out afresh by revision B's stage scripts and settings (doc/plan.rst, section Revision C; runs/revision_c_flow.rst).
 
 ## Releases
 
@@ -16,7 +16,7 @@ Two layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1
 | 2.0 | 69b84da | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | `make signoff` in a clean checkout from an empty build folder (SIGNOFF PASS, 31 passed, and every own check), then `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.0.rst) |
 | 2.1 | e649522 | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | `make signoff` in a clean checkout from an empty build folder (both databases built, both sign-off runs SIGNOFF PASS and every own check on both), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8`: SIGNOFF PASS, 32 passed, and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.1.rst) |
 
-Revision A's releases are rebuilt in a clean checkout of their commit: `make signoff` for 1.0 and 1.0.1, `make eco-signoff` for 1.1. At the head of main, `make signoff-a` builds release 1.0.1's layout and `make eco-signoff` release 1.1, and CI guards that their databases would come out as released; with the present scripts revision A was rebuilt from an empty build folder and all 23 stage databases and the depth-test ECO database came out equal to the releases' (runs/revision_a.rst). Release 2.0 is rebuilt in a clean checkout of 69b84da by `make signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_b.toml --release -j 8`. Release 2.1 is rebuilt in a clean checkout of e649522, or of the head of main, by `make signoff` from an empty build folder (about 4 h 20 min on 8 threads), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8` and `signoff run signoff/hilsa_zb_b.toml --release -j 8`.
+At the head of main, `make signoff` and CI build revision C alone. The scripts and patches of the earlier releases stay in the tree, outside that build and CI, and each earlier release is rebuilt in a clean checkout of its own commit from an empty build folder: release 1.0 at 953fb1f and 1.0.1 at 25df1d2 by `make signoff`, release 1.1 at 4f38b8e by `make eco-signoff`, release 2.0 at 69b84da by `make signoff`, and release 2.1 at e649522 by `make signoff` (about 4 h 20 min on 8 threads), each followed by the `--release` runs of its row above. The head's revision B rules take parameters for revision C, and its crossing constraints name one more synchronizer, so `make signoff-b` at the head no longer rebuilds release 2.0's database bit for bit.
 
 ## Targets and figures
 
@@ -50,10 +50,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench steps on the patched copies of release 1.1 and release 2.1 (`make eco-function-check`, `make blank-bench-check`), revision A's synthesis, floorplan and power grid with their databases compared with the release's and the digest of the files its later stages read (`make revision-a-check`), the digest of the files that revision B's stages read against release 2.0's (`make revision-b-check`, runs/revision_b_digest.rst), and revision B's flow through placement with spares, its checks and `signoff run signoff/hilsa_zb_b.toml --early` (`make b-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 998 s on this machine (commit ea66bd9, beside the release run of release 2.1).
+It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 998 s on this machine (commit ea66bd9, beside the release run of release 2.1).
 
 | target | what it builds |
 |---|---|
+| `make signoff` (`make c-signoff`) | release 3.0: revision C to GDS, its views, `signoff run signoff/hilsa_zb_c.toml` and every own check on it |
+| `make c-src`, `make c-synth`, `make c-place`, `make c-route`, `make c-gds`, `make c-views`, `make c-release-views` | release 3.0's patched copy under build/c/src, its synthesis, revision C's stages under build/c by revision B's rules, its GDS and views, and their copy into views_3.0/ |
+| `make c-route-checks`, `make c-own-checks` | revision C's routed database before any later stage against the stage bars; every own check on its final database (after its sign-off run) |
 | `make b-place`, `make b-cts`, `make b-route` | revision B's stages under build/b, each redone only when its inputs' content changes |
 | `make b-route-checks` | on revision B's routed database before any later stage: the clock tree at three corners against the stage bars, the tail of the wire estimates, the strip crossings and `signoff run --only electrical,clocks` |
 | `make b-clock` | revision B's clock stage on the repaired database: the clock-pin slew stage and three clock balance rounds |
@@ -63,11 +66,10 @@ It runs `signoff run signoff/hilsa_zb.toml --only lock,design,bench,coverage,mut
 | `make eco-signoff` | release 1.1: revision A's release database, the depth-test ECO, its views, sign-off run and own checks |
 | `make blank-eco`, `make blank-gds`, `make blank-views`, `make blank-release-views` | release 2.1's patch on revision B's final database under build/blank, its GDS and views, and their copy into views_2.1/ |
 | `make blank-backend-checks`, `make blank-own-checks` | the clock tree, gating, hold cell and TopMetal2 checks, and every own check, on the patched database |
-| `make signoff` | revision B to GDS, its views, `signoff run signoff/hilsa_zb_b.toml` and every own check on it, then the line blank patch, its views, `signoff run signoff/hilsa_zb_blank.toml` and every own check on it (the target of release 2.1) |
 | `make signoff-b` | revision B alone, as `make signoff` of release 2.0 |
 | `make signoff-a` | release 1.0.1: revision A's GDS, sign-off run and own checks |
 | `make revision-a-check`, `make stage-hashes` | revision A's floorplan and grid against the release and the digest of its later stages' inputs; every stage database against release 1.0's |
-| `make revision-b-check` | the digest of every file that revision B's stages read against release 2.0's (runs/revision_b_digest.txt) |
+| `make revision-b-check` | the digest of every file that revision B's stages read against release 2.0's (runs/revision_b_digest.txt), which holds at the commits of releases 2.0 and 2.1 only |
 | `make blank-mutant-probe` | 20 hand-written mutants of the line blank logic against the patched bench (runs/blank_mutant_probe.txt, runs/mutants.rst) |
 | `make worst-paths` | the worst setup and hold path of each mode and corner from a sign-off run folder (`WORST_PATHS_RUN`, default build/signoff/hilsa_zb_b) into `WORST_PATHS_FILE` (default runs/worst_paths_2.0.txt) |
 | `make bench`, `make model` | the testbench on the RTL through sign-off; the Murphi protocol models (needs rumur) |
@@ -82,13 +84,14 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 |---|---|
 | rtl/, tb/, tests/cases/ | the released SystemVerilog, testbench and directed cases, locked |
 | eco/, eco/blank/ | the patches of release 1.1 and, on top of them, of release 2.1 to the RTL and testbench, with their cases |
+| revision_c/ | the patches of release 3.0 on top of those, and the design file that names the patched copy under build/c/src |
 | constraints/ | SDC by mode: func, shift, bist; constraints/blank/ holds release 2.1's func and bist files, which read the released ones |
-| flow/ | the stage scripts shared by both revisions, their settings (`revision_a.tcl`, `revision_b.tcl`), procedures and make fragments |
+| flow/ | the stage scripts shared by the revisions, their settings (`revision_a.tcl`, `revision_b.tcl`, `revision_c.tcl`), procedures and make fragments |
 | scripts/ | the project's own checks, the wire fit, the digests of revision A's and revision B's stage inputs and the worst-path listing |
 | signoff/ | the sign-off configurations, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, plan and design review |
 | runs/ | the run table, run records and layout pictures |
-| views/, views_1.1/, views_2.0/, views_2.1/ | the hand-off views of releases 1.0, 1.1, 2.0 and 2.1 |
+| views/, views_1.1/, views_2.0/, views_2.1/, views_3.0/ | the hand-off views of releases 1.0, 1.1, 2.0, 2.1 and 3.0 |
 
 ## Status
 
