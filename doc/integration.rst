@@ -1,7 +1,7 @@
 Hilsa-ZB integration
 ====================
 
-``hilsa_zb`` is handed over as one flat hard block with a die of 3157.44 x 1621.62 um (5.12 mm2). It sits between the span setup engine on its west side and the video timing block on its east side, with the AHB fabric and the test controller to the south. The block uses every routing layer from Metal1 to TopMetal2, so chip-level routing passes around it. The clock latency, insertion delay and port timing are those of release 2.1, the layout handed over, and the other figures are release 1.0's unless a section names its release.
+``hilsa_zb`` is handed over as one flat hard block with a die of 3157.44 x 1621.62 um (5.12 mm2). It sits between the span setup engine on its west side and the video timing block on its east side, with the AHB fabric and the test controller to the south. The block uses every routing layer from Metal1 to TopMetal2, so chip-level routing passes around it. The clock latency, insertion delay and port timing are those of release 3.0, the layout handed over, and the other figures are release 1.0's unless a section names its release.
 
 Pins
 ----
@@ -113,13 +113,13 @@ The two clocks are asynchronous, and no phase or frequency relation between them
 =============  =====  ==================  ==================  ==================
 Clock          Edge   Slow (ns)           Typical (ns)        Fast (ns)
 =============  =====  ==================  ==================  ==================
-``clk_core``   rise   2.186 to 2.654      1.374 to 1.690      0.913 to 1.145
-``clk_core``   fall   2.132 to 2.609      1.359 to 1.676      0.909 to 1.138
-``hclk``       rise   1.176 to 1.266      0.747 to 0.814      0.506 to 0.571
-``hclk``       fall   1.163 to 1.382      0.744 to 0.899      0.501 to 0.614
+``clk_core``   rise   2.176 to 2.672      1.373 to 1.730      0.915 to 1.185
+``clk_core``   fall   2.114 to 2.637      1.349 to 1.721      0.903 to 1.181
+``hclk``       rise   1.098 to 1.290      0.698 to 0.825      0.466 to 0.576
+``hclk``       fall   1.064 to 1.393      0.676 to 0.906      0.453 to 0.619
 =============  =====  ==================  ==================  ==================
 
-The clock-tree check of ``make blank-backend-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.896 ns at slow against the 3.0 ns limit.
+The clock-tree check of ``make c-own-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.913 ns at slow against the 3.0 ns limit.
 
 Port budgets
 ------------
@@ -182,64 +182,64 @@ At the chip level the block is timed from its Liberty view, whose figures count 
      - Fast (ns)
    * - ``span_valid``, ``span_data``
      - setup
-     - 0.636
-     - 0.311
-     - 0.114
+     - 0.676
+     - 0.292
+     - 0.098
    * - ``span_valid``, ``span_data``
      - hold
-     - 1.694
-     - 1.097
-     - 0.774
+     - 1.919
+     - 1.250
+     - 0.858
    * - ``pix_ready``
      - setup
-     - 0.657
-     - 0.381
-     - 0.225
+     - 0.612
+     - 0.367
+     - 0.230
    * - ``pix_ready``
      - hold
-     - 2.006
-     - 1.267
-     - 0.855
+     - 0.872
+     - 0.625
+     - 0.478
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
      - setup
-     - 0.895
-     - 0.506
+     - 0.991
+     - 0.547
+     - 0.329
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
+     - hold
+     - 0.611
+     - 0.403
      - 0.300
-   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
-     - hold
-     - 0.628
-     - 0.418
-     - 0.309
    * - ``hresetn``
      - recovery
-     - 1.964
-     - 1.138
-     - 0.671
+     - 1.871
+     - 1.090
+     - 0.615
    * - ``hresetn``
      - removal
-     - 0.604
-     - 0.424
-     - 0.316
+     - 0.751
+     - 0.502
+     - 0.357
    * - ``rst_core_n``
      - recovery
-     - -1.459
-     - -0.932
-     - -0.638
+     - -1.361
+     - -0.883
+     - -0.616
    * - ``span_ready``
      - clock to output
-     - 3.278
-     - 2.041
-     - 1.349
+     - 3.100
+     - 1.951
+     - 1.307
    * - ``pix_valid``, ``pix_eol``, ``pix_line``, ``pix_data``
      - clock to output
-     - 4.527
-     - 2.845
-     - 1.891
+     - 4.427
+     - 2.839
+     - 1.929
    * - ``hrdata``
      - clock to output
-     - 7.179
-     - 4.187
-     - 2.586
+     - 6.672
+     - 3.957
+     - 2.436
 
 Because the input paths are short, the hold times at the pins are a large part of the block's insertion delay. The chip's tree meets them by balancing each clock pin against the latency given under Clocks, after which the budgets of the first table apply. ``rst_core_n`` has no removal arc, because its assertion is asynchronous and its release is synchronized inside the block.
 
@@ -495,3 +495,8 @@ The chip must provide:
 * supply connections to all ten taps, with the block's share of the IR limit reserved,
 * antenna protection of its own routes to the block's input pins,
 * metal fill and the density check over the block.
+
+Release 3.0
+-----------
+
+Its views are under views_3.0/, written from revision C's final database one corner a session (``make c-views``, ``make c-release-views``). Revision C is a new all-layer layout on the same outline, pins and macro placement, so the LEF abstract keeps every pin where it was, and the Liberty views carry this layout's port timing and clock latency, given in the tables above. The netlist, GDS and SPEF are listed in views_3.0/listed_views.txt with their size and checksum. The chip integration of release 2.1 carries over with the figures above, and the reset behaviour is that of the interface manual's Resets section.

@@ -1,0 +1,40 @@
+Revision C: recorded sign-off run
+=================================
+
+``signoff run signoff/hilsa_zb_c.toml --record -j 8`` on revision C's final database and the committed views_3.0/ (commit 0705a61's tree), started at 00:05 UTC beside ``make c-own-checks`` and a CI trial at the lowest priority. Every check that had ended when this record was written passed, and the DRC step was still running, in its longest deck (about 75 minutes of one core so far):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  bench        16 of 16 items passed, 224 s
+   PASS  crossings    8 of 8 items passed, 254 s
+   PASS  placement    3 of 3 items passed, 458 s
+   PASS  grid         7 of 7 items passed, 479 s
+   PASS  antenna      1 of 1 items passed, 668 s
+   PASS  coverage     3 of 3 items passed, 747 s
+   PASS  parasitics   3 of 3 items passed, 784 s
+   PASS  electrical   28 of 28 items passed, 785 s
+   PASS  slack        63 of 63 items passed, 788 s
+   PASS  corners      15 of 15 items passed, 788 s
+   PASS  routing      6 of 6 items passed, 834 s
+   PASS  power        4 of 4 items passed, 871 s
+   PASS  macros       15 of 15 items passed, 1028 s
+   PASS  clocks       24 of 24 items passed, 1037 s
+   PASS  constrained  26 of 26 items passed, 1037 s
+   PASS  exceptions   3 of 3 items passed, 1037 s
+   PASS  sdc          33 of 33 items passed, 1038 s
+   PASS  ir           2 of 2 items passed, 1091 s
+   PASS  gatesim      24 of 24 items passed, 1118 s
+   PASS  rtl          6 of 6 items passed, 1122 s
+   PASS  lvs          12 of 12 items passed, 1363 s
+   PASS  mutants      2 of 2 items passed, 1568 s
+
+The size check is judged against the 30,000 cells that the limits now plan, a bar of 45,000. The mutant step passed with six survivors noted: ``hilsa_line_buffer`` line 113 (``color_men_d | color_men_q`` stuck at 1 in the set 1 color gate enable), ``hilsa_readout`` line 78 (the gate enable stuck at 1, and ``clear_done`` inverted in it), ``hilsa_readout`` line 202 (``clear_issue`` stuck at 1 in ``clear_last_q``), and ``token_q`` of ``hilsa_block_gen`` and ``second_q`` of ``hilsa_fine_walk`` never reset. Four are clock-enable terms that only cost power, which the bench does not measure per gate, and two are flops that the logic loads before it reads them. They have no better test yet.
+
+The own checks on the same database (``make c-own-checks``) all passed but the clock-tree check, which misses the macro clock lead window on five pins at slow (runs/revision_c_flow.rst): four-state on the RTL and the netlist, scan shift through all nine chains, power budgets (idle 5.31%, partial load 31.14% of 59.285 mW), power reports, IR drop (0.296% VDD, 0.244% VSS at full load), current density (14.9% of the limit at worst, Metal1), memory BIST on the final netlist (89.7 us, ``ID`` 0x485A0103), views against flat timing at three corners, and random start states.

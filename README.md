@@ -20,29 +20,28 @@ At the head of main, `make signoff` and CI build revision C alone. The scripts a
 
 ## Targets and figures
 
-The figures are those of release 2.1's patched database (runs/blank_eco.rst): its recorded sign-off run (runs/blank_signoff.rst) and `make blank-own-checks` on the same database, both repeated with equal figures by the release run (runs/release_2.1.rst). Revision B's figures of release 2.0 are in runs/release_2.0.rst and runs/revision_b_signoff.rst. The patch moves none of its timing, clock, power and IR figures by more than 1 ps or 0.01 percentage points, and adds 6,951 um of wire.
+The figures are those of release 3.0, revision C's final database: its recorded sign-off run (runs/revision_c_signoff.rst) and `make c-own-checks` on the same database. Release 2.1's figures are in runs/release_2.1.rst and runs/blank_signoff.rst.
 
-| target | specification | release 2.1 (patched database) |
+| target | specification | release 3.0 (revision C) |
 |---|---|---|
-| clk_core setup | 8.70 ns at slow, 5% OCV; goal +0.20 ns | +0.331 ns (sign-off), goal met |
-| hold | every mode at slow and fast; goal +0.03 ns at fast | +0.038 ns (sign-off), goal met |
-| metal only | no cell added, removed, moved or resized; base layers, TopMetal1, TopMetal2 and the grid as released | 0, 0, 0 and 0 cells; 92 nets rerouted, the four new clock sinks excepted, every other frozen item unchanged (sign-off) |
-| insertion delay | at most 3.0 ns | 2.896 / 1.833 / 1.232 ns at slow / typical / fast |
-| skew | at most 0.6 ns | 0.493 / 0.335 / 0.247 ns at slow / typical / fast |
-| flop spread | 0.3 ns budget | 0.270 ns at slow |
-| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window at slow (0.252 to 0.339 ns), no lead moved by more than 0.001 ns |
-| clock-pin slew | 150 ps at typical | 137.8 ps worst (sign-off) |
-| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | 37,615 cells after synthesis (sign-off `synth_cells`), within the bar |
+| clk_core setup | 8.70 ns at slow, 5% OCV; goal +0.20 ns | +0.389 ns at slow by the last stage's timer on its extraction; sign-off slack check 63 of 63 items passed |
+| hold | every mode at slow and fast; goal +0.03 ns at fast | +0.041 ns at fast by the last stage's timer; in the sign-off slack check above |
+| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | within the bar (sign-off size check, 2 of 2 items passed) |
+| insertion delay | at most 3.0 ns | 2.913 / 1.873 / 1.273 ns at slow / typical / fast |
+| skew | at most 0.6 ns | 0.521 / 0.375 / 0.285 ns at slow / typical / fast |
+| flop spread | 0.3 ns budget | 0.292 ns at slow |
+| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 39 of 44 pins in the window at slow; missed by set 1 coarse port A (0.235 ns), set 0 depth2 port B (0.249 ns) and one set 1 color1 pin (0.351 ns) (signoff/pending, `c_macro_lead`); positive at typical and fast |
+| clock-pin slew | 150 ps at typical | pass (sign-off clocks, 24 of 24 items) |
 | electrical | Liberty and SDC limits, a buffer at each port | pass, 28 of 28 items |
-| clock gating | at least 95% of flops behind gates | 99.72% (8,178 of 8,201, 66 spare flops apart) |
-| hold cell area | under 10%; revision B under 5% | 2.99% (28,820 of 962,628 um2) |
-| idle power | standard cells at most 15% of full load | 5.06% (2.378 of 46.955 mW) |
-| partial-load power | at most 55% of full load | 30.92% (18.583 of 60.103 mW) |
-| IR drop | 1.6% per rail at full load | 0.265% VDD, 0.249% VSS |
-| current density | the technology LEF's DC limits | 16.7% worst (Metal1, VSS) |
-| scan shift, four-state, memory BIST, views | pass on the final netlist | pass (BIST 89.7 us with `ID` 0x485A0102) |
-| spares | about 2% of logic cells, every cell within about 200 um | 33 of 630 cells used, in 11 of 70 clusters |
-| sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 31 passed, recorded (`signoff/hilsa_zb_blank.toml`) |
+| clock gating | at least 95% of flops behind gates | 99.70% (8,178 of 8,203, 70 spare flops apart) |
+| hold cell area | under 10%; revision B's goal under 5% | 3.22% (31,010 of 962,786 um2) |
+| idle power | standard cells at most 15% of full load | 5.31% (2.451 of 46.136 mW) |
+| partial-load power | at most 55% of full load | 31.14% (18.459 of 59.285 mW) |
+| IR drop | 1.6% per rail at full load | 0.296% VDD, 0.244% VSS |
+| current density | the technology LEF's DC limits | 14.9% of the limit at worst (Metal1) |
+| scan shift, four-state, memory BIST, views | pass on the final netlist | pass (chains of 981, 981, 980, 981, 981, 980, 981, 980 and 358 flops; BIST 89.7 us with `ID` 0x485A0103; each Liberty view checked against flat timing) |
+| spares | about 2% of logic cells, every cell within about 200 um | 630 cells in 70 clusters, all free |
+| sign-off | `signoff run` SIGNOFF PASS | recorded run of `signoff/hilsa_zb_c.toml` in progress: 28 checks passed, DRC still running (runs/revision_c_signoff.rst) |
 
 ## Use
 
@@ -50,7 +49,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 998 s on this machine (commit ea66bd9, beside the release run of release 2.1).
+It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 1,494 s on this machine (commit 0705a61, at the lowest priority beside revision C's sign-off run and own checks).
 
 | target | what it builds |
 |---|---|
@@ -95,15 +94,11 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Release 2.1 (commit e649522) is signed off by its clean-checkout run: `make signoff` rebuilt both databases equal to the recorded ones, and both `--release` runs ended SIGNOFF PASS (runs/release_2.1.rst).
-* The patch is 33 spare cells and metal, with every other wire held but six data nets that blocked a new pin (runs/blank_eco.rst, runs/blank_eco_patch.png).
-* The held blank bit needed a chain of ten spare gates for hold in shift, where the crossing exceptions are off (runs/blank_eco.rst).
-* Release 2.0 (commit 69b84da) is signed off by its clean-checkout run (runs/release_2.0.rst), and CI guards that its stage inputs are unchanged (runs/revision_b_digest.rst).
-* The worst setup and hold paths of every mode and corner are recorded for release 2.0's and the patched database, and are the same paths (runs/worst_paths_2.0.rst, runs/worst_paths_2.1.rst).
-* The set 0 depth port B leads keep 0.002 ns to their window's lower end, unchanged by the patch (runs/revision_b_clock.rst, runs/worst_paths_2.0.rst).
-* Revision B missed its clock-tree stage bars on the routed database before its later stages, which mend them (runs/revision_b_flow.rst, runs/revision_b_clock.rst; signoff/pending).
-* Revision B's wire estimates miss the tail bar on its routed database (runs/wire_calibration.rst, runs/revision_b_flow.rst; signoff/pending).
-* The scan stage names the nets of the buffered scan inputs so that `write_verilog` writes a wrong netlist, and revision B's last stage renames them (runs/revision_b_clock.rst).
+* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). Its recorded sign-off run had passed every check but DRC when this was written, with DRC still running (runs/revision_c_signoff.rst). The clean-checkout run of `make signoff` with a `--release` run is still to be made, so release 3.0 is not yet released.
+* Five of revision C's 44 macro clock pins lie outside the lead window at slow after its two lead rounds, so `make c-own-checks` fails its clock-tree check on that item; every other own check passes (signoff/pending, `c_macro_lead`).
+* Revision C misses the clock-tree stage bars and the tail of the wire estimates on its routed database before its later stages, as revision B did (signoff/pending, `c_clock_tree`, `c_tail_check`), and revision B's rows `b_clock_tree` and `b_tail_check` stand for release 2.0's layout.
+* The new tests of release 3.0 are zero-delay RTL simulations, which show the held-word fault only at some reset phases and the idle clock check only through an assertion (runs/revision_c_source.rst).
+* Release 2.1 (commit e649522) is signed off by its clean-checkout run (runs/release_2.1.rst), and release 2.0 (commit 69b84da) by its own (runs/release_2.0.rst).
+* The scan stage names the nets of the buffered scan inputs so that `write_verilog` writes a wrong netlist, and the last stage of revisions B and C renames them (runs/revision_b_clock.rst).
 * The slow and fast SPEF scale the kit's single nominal extraction, so they are estimates, and the sign-off `power_mw` averages the whole bench run (runs/power_ir.rst).
-* 18 of 20 hand mutants of the line blank logic are caught; the two survivors, the core copy's reset lost or at 1, reach no port by reading of the RTL (runs/mutants.rst, runs/blank_mutant_probe.txt).
-* Mutant survivors of the released logic are listed in runs/mutants.rst, and revision A's account is in runs/revision_a.rst.
+* Mutant survivors are listed in runs/mutants.rst; the sign-off mutant step on release 3.0's source passed with six survivors noted (runs/revision_c_signoff.rst).
