@@ -102,9 +102,9 @@ Cases worked through that hold as planned are two spans on one word one cycle ap
    * - S5
      - An asynchronous reset on one side changes held crossing data while the other clock is capturing it, so the captured configuration or snapshot is a mix.
      - high
-     - Held crossing data registers have no asynchronous reset, and only the request and acknowledge flops are reset. The handshake is four-phase.
-     - ``+test=reset_core``, ``+test=reset_ahb``, the crossing check of sign-off
-     - reset runs passed on RTL, commit 5a74067; zero-delay simulation cannot show the fault, and the sign-off crossing check passes on the final layout (runs/signoff_final.rst)
+     - Held crossing data registers have no reset, only the request and acknowledge flops are reset, and the clock gate that loads each held word stays shut while its own domain is in reset. The handshake is four-phase.
+     - ``+test=reset_core +then=snapshot_hold``, ``+test=reset_ahb +then=config_hold``, the crossing check of sign-off
+     - releases 1.0 to 2.1 reloaded each held word while its own reset was asserted, because every gate was held open in reset; zero-delay simulation shows it at some reset phases, and both tests fail on release 2.1's RTL. Both pass on release 3.0's RTL, and the crossing check passes on revision C's final layout (runs/revision_c_source.rst, runs/revision_c_signoff.rst)
    * - M1
      - The protocol model of the set roles accepts BIST after a line's end-of-line token has passed but before the swap, because the plan's idle rule (clear done, render drained, readout at a line boundary) ignores the pending swap. BIST then overwrites a rendered line that was never sent.
      - high

@@ -35,6 +35,6 @@ Revision C: recorded sign-off run
    PASS  lvs          12 of 12 items passed, 1363 s
    PASS  mutants      2 of 2 items passed, 1568 s
 
-The size check is judged against the 30,000 cells that the limits now plan, a bar of 45,000. The mutant step passed with six survivors noted: ``hilsa_line_buffer`` line 113 (``color_men_d | color_men_q`` stuck at 1 in the set 1 color gate enable), ``hilsa_readout`` line 78 (the gate enable stuck at 1, and ``clear_done`` inverted in it), ``hilsa_readout`` line 202 (``clear_issue`` stuck at 1 in ``clear_last_q``), and ``token_q`` of ``hilsa_block_gen`` and ``second_q`` of ``hilsa_fine_walk`` never reset. Four are clock-enable terms that only cost power, which the bench does not measure per gate, and two are flops that the logic loads before it reads them. They have no better test yet.
+The size check is judged against the 30,000 cells that the limits now plan, a bar of 45,000. The mutant step passed with six survivors noted: ``hilsa_line_buffer`` line 113 (``color_men_d | color_men_q`` stuck at 1 in the set 1 color gate enable), ``hilsa_readout`` line 78 (the gate enable stuck at 1, and ``clear_done`` inverted in it), ``hilsa_readout`` line 202 (``clear_issue`` stuck at 1 in ``clear_last_q``), and ``token_q`` of ``hilsa_block_gen`` and ``second_q`` of ``hilsa_fine_walk`` never reset. Three are terms of clock-gate enables, where a stuck term costs power that the bench does not measure per gate. The ``clear_issue`` survivor and the two flops without reset were not analysed. None has a better test yet.
 
 The own checks on the same database (``make c-own-checks``) all passed but the clock-tree check, which misses the macro clock lead window on five pins at slow (runs/revision_c_flow.rst): four-state on the RTL and the netlist, scan shift through all nine chains, power budgets (idle 5.31%, partial load 31.14% of 59.285 mW), power reports, IR drop (0.296% VDD, 0.244% VSS at full load), current density (14.9% of the limit at worst, Metal1), memory BIST on the final netlist (89.7 us, ``ID`` 0x485A0103), views against flat timing at three corners, and random start states.
