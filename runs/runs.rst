@@ -339,3 +339,13 @@ without the macros.
      - DRC 3 of 3 items
      - 962,628
      - release_2.1.rst
+   * - revision C: release 3.0's source on revision B's stage scripts and settings, 8 threads (``make c-gds``)
+     - revision_c/rtl.patch on eco/blank/rtl.patch on eco/rtl.patch on 33b4859
+     - final database, GDS and views; sign-off run recorded, DRC still running at commit fd99fc2
+     - +0.389 (last stage's timer)
+     - 0.000
+     - +0.041 at fast (last stage's timer)
+     - 0
+     - 0 router violations; sign-off DRC pending
+     - 962,786
+     - revision_c_flow.rst, revision_c_signoff.rst
