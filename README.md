@@ -15,6 +15,7 @@ Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
 | 2.0 | 69b84da | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | `make signoff` in a clean checkout from an empty build folder (SIGNOFF PASS, 31 passed, and every own check), then `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.0.rst) |
 | 2.1 | e649522 | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | `make signoff` in a clean checkout from an empty build folder (both databases built, both sign-off runs SIGNOFF PASS and every own check on both), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8`: SIGNOFF PASS, 32 passed, and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.1.rst) |
+| 3.0 | not yet released | revision C: the crossings' reset behaviour and the end of BIST corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | recorded sign-off run and own checks on the final database (runs/revision_c_signoff.rst); the clean-checkout run is still to be made |
 
 At the head of main, `make signoff` and CI build revision C alone. The scripts and patches of the earlier releases stay in the tree, outside that build and CI, and each earlier release is rebuilt in a clean checkout of its own commit from an empty build folder: release 1.0 at 953fb1f and 1.0.1 at 25df1d2 by `make signoff`, release 1.1 at 4f38b8e by `make eco-signoff`, release 2.0 at 69b84da by `make signoff`, and release 2.1 at e649522 by `make signoff` (about 4 h 20 min on 8 threads), each followed by the `--release` runs of its row above. The head's revision B rules take parameters for revision C, and its crossing constraints name one more synchronizer, so `make signoff-b` at the head no longer rebuilds release 2.0's database bit for bit.
 
