@@ -1,7 +1,7 @@
 Revision C: recorded sign-off run
 =================================
 
-``signoff run signoff/hilsa_zb_c.toml --record -j 8`` on revision C's final database and the committed views_3.0/ (commit 0705a61's tree), started at 00:05 UTC beside ``make c-own-checks`` and a CI trial at the lowest priority. Every check that had ended when this record was written passed, and the DRC step was still running, in its longest deck (about 75 minutes of one core so far):
+``signoff run signoff/hilsa_zb_c.toml --record -j 8`` on revision C's final database and the committed views_3.0/ ran from 00:05 to 01:42 UTC beside ``make c-own-checks`` and a CI trial at the lowest priority, and ended SIGNOFF PASS, 30 passed. Its figures are in runs/signoff.csv: setup +0.467 ns at slow, hold +0.041 ns at fast, 36,584 cells after synthesis, cell area 962,786 um2, wire length 3.83 m, power 51.253 mW (bench average), 12 exceptions over 1,264 endpoints. The DRC step took 5,841 s, most of it in one deck on one core.
 
 .. code-block:: text
 
@@ -34,6 +34,12 @@ Revision C: recorded sign-off run
    PASS  rtl          6 of 6 items passed, 1122 s
    PASS  lvs          12 of 12 items passed, 1363 s
    PASS  mutants      2 of 2 items passed, 1568 s
+   PASS  drc          3 of 3 items passed, 5841 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hilsa_zb_c: 30 passed; not applicable: frozen, levels, faults, record
 
 The size check is judged against the 30,000 cells that the limits now plan, a bar of 45,000. The mutant step passed with six survivors noted: ``hilsa_line_buffer`` line 113 (``color_men_d | color_men_q`` stuck at 1 in the set 1 color gate enable), ``hilsa_readout`` line 78 (the gate enable stuck at 1, and ``clear_done`` inverted in it), ``hilsa_readout`` line 202 (``clear_issue`` stuck at 1 in ``clear_last_q``), and ``token_q`` of ``hilsa_block_gen`` and ``second_q`` of ``hilsa_fine_walk`` never reset. Three are terms of clock-gate enables, where a stuck term costs power that the bench does not measure per gate. The ``clear_issue`` survivor and the two flops without reset were not analysed. None has a better test yet.
 

@@ -341,11 +341,11 @@ without the macros.
      - release_2.1.rst
    * - revision C: release 3.0's source on revision B's stage scripts and settings, 8 threads (``make c-gds``)
      - revision_c/rtl.patch on eco/blank/rtl.patch on eco/rtl.patch on 33b4859
-     - final database, GDS and views; sign-off run recorded, DRC still running at commit fd99fc2
-     - +0.389 (last stage's timer)
+     - final database, GDS and views; recorded sign-off run SIGNOFF PASS, 30 passed
+     - +0.467 (sign-off)
      - 0.000
-     - +0.041 at fast (last stage's timer)
+     - +0.041 at fast (sign-off)
      - 0
-     - 0 router violations; sign-off DRC pending
+     - DRC 3 of 3 items
      - 962,786
      - revision_c_flow.rst, revision_c_signoff.rst

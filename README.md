@@ -15,7 +15,7 @@ Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
 | 2.0 | 69b84da | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | `make signoff` in a clean checkout from an empty build folder (SIGNOFF PASS, 31 passed, and every own check), then `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.0.rst) |
 | 2.1 | e649522 | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | `make signoff` in a clean checkout from an empty build folder (both databases built, both sign-off runs SIGNOFF PASS and every own check on both), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8`: SIGNOFF PASS, 32 passed, and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.1.rst) |
-| 3.0 | not yet released | revision C: the crossings' reset behaviour and the end of BIST corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | recorded sign-off run and own checks on the final database (runs/revision_c_signoff.rst); the clean-checkout run is still to be made |
+| 3.0 | not yet released | revision C: the crossings' reset behaviour and the end of BIST corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | recorded sign-off run SIGNOFF PASS, 30 passed, and own checks on the final database, all but the macro clock lead window (runs/revision_c_signoff.rst); the clean-checkout run is still to be made |
 
 At the head of main, `make signoff` and CI build revision C alone. The scripts and patches of the earlier releases stay in the tree, outside that build and CI, and each earlier release is rebuilt in a clean checkout of its own commit from an empty build folder: release 1.0 at 953fb1f and 1.0.1 at 25df1d2 by `make signoff`, release 1.1 at 4f38b8e by `make eco-signoff`, release 2.0 at 69b84da by `make signoff`, and release 2.1 at e649522 by `make signoff` (about 4 h 20 min on 8 threads), each followed by the `--release` runs of its row above. The head's revision B rules take parameters for revision C, and its crossing constraints name one more synchronizer, so `make signoff-b` at the head no longer rebuilds release 2.0's database bit for bit.
 
@@ -25,9 +25,9 @@ The figures are those of release 3.0, revision C's final database: its recorded 
 
 | target | specification | release 3.0 (revision C) |
 |---|---|---|
-| clk_core setup | 8.70 ns at slow, 5% OCV; goal +0.20 ns | +0.389 ns at slow by the last stage's timer on its extraction; sign-off slack check 63 of 63 items passed |
-| hold | every mode at slow and fast; goal +0.03 ns at fast | +0.041 ns at fast by the last stage's timer; in the sign-off slack check above |
-| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | within the bar (sign-off size check, 2 of 2 items passed) |
+| clk_core setup | 8.70 ns at slow, 5% OCV; goal +0.20 ns | +0.467 ns (sign-off), goal met |
+| hold | every mode at slow and fast; goal +0.03 ns at fast | +0.041 ns (sign-off), goal met |
+| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | 36,584 cells after synthesis (sign-off `synth_cells`), within the bar |
 | insertion delay | at most 3.0 ns | 2.913 / 1.873 / 1.273 ns at slow / typical / fast |
 | skew | at most 0.6 ns | 0.521 / 0.375 / 0.285 ns at slow / typical / fast |
 | flop spread | 0.3 ns budget | 0.292 ns at slow |
@@ -42,7 +42,7 @@ The figures are those of release 3.0, revision C's final database: its recorded 
 | current density | the technology LEF's DC limits | 14.9% of the limit at worst (Metal1) |
 | scan shift, four-state, memory BIST, views | pass on the final netlist | pass (chains of 981, 981, 980, 981, 981, 980, 981, 980 and 358 flops; BIST 89.7 us with `ID` 0x485A0103; each Liberty view checked against flat timing) |
 | spares | about 2% of logic cells, every cell within about 200 um | 630 cells in 70 clusters, all free |
-| sign-off | `signoff run` SIGNOFF PASS | recorded run of `signoff/hilsa_zb_c.toml` in progress: 28 checks passed, DRC still running (runs/revision_c_signoff.rst) |
+| sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 passed, recorded (`signoff/hilsa_zb_c.toml`) |
 
 ## Use
 
@@ -95,7 +95,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). Its recorded sign-off run had passed every check but DRC when this was written, with DRC still running (runs/revision_c_signoff.rst). The clean-checkout run of `make signoff` with a `--release` run is still to be made, so release 3.0 is not yet released.
+* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). Its recorded sign-off run ended SIGNOFF PASS, 30 passed (runs/revision_c_signoff.rst). The clean-checkout run of `make signoff` with a `--release` run is still to be made, so release 3.0 is not yet released.
 * Five of revision C's 44 macro clock pins lie outside the lead window at slow after its two lead rounds, so `make c-own-checks` fails its clock-tree check on that item; every other own check passes (signoff/pending, `c_macro_lead`).
 * Revision C misses the clock-tree stage bars and the tail of the wire estimates on its routed database before its later stages, as revision B did (signoff/pending, `c_clock_tree`, `c_tail_check`), and revision B's rows `b_clock_tree` and `b_tail_check` stand for release 2.0's layout.
 * The new tests of release 3.0 are zero-delay RTL simulations, which show the held-word fault only at some reset phases and the idle clock check only through an assertion (runs/revision_c_source.rst).
