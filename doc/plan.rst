@@ -174,7 +174,7 @@ Every ``clk_core`` flop that holds control state is cleared as soon as ``rst_cor
 
 Configuration (run, background and the BIST start with its set mask) moves from ``hclk`` to ``clk_core`` as held data qualified by a four-phase request and acknowledge handshake through ``hilsa_sync``. Status and counter snapshots move back the same way, one after the other without a pause. The held data registers have no reset, and the gate that loads each of them stays shut while its own domain is in reset, so a reset on either side never changes data that the other clock may be capturing.
 
-A reset of ``clk_core`` alone returns the core to its defaults and clears both sets. Its snapshots then report configured at 0, and the ``hclk`` side answers such a snapshot by sending its held configuration again with no software action. The resend carries the BIST start at 0, so a BIST start is never repeated. The ``hclk`` side also sees the core reset through a synchronizer of its own and drops a start that is waiting or in flight, together with its pending flag and start tag, so the start is lost and the first snapshot after the reset shows neither busy nor done. The core keeps ``span_ready`` low until the configuration has arrived and both sets are cleared. A reset of ``hclk`` alone returns ``CTRL`` and ``BACKGROUND`` to their defaults, and the ``hclk`` side sends them once its reset ends, so a running core stops at the next line boundary. Status, run state and BIST state are always read from the core's snapshot, never from the ``hclk`` copy. The port-level outcomes are listed in :ref:`interface-resets`.
+A reset of ``clk_core`` alone returns the core to its defaults and clears both sets. Its snapshots then report configured at 0, and the ``hclk`` side answers such a snapshot by sending its held configuration again with no software action. The resend carries the BIST start at 0, so a BIST start is never repeated. The ``hclk`` side also sees the core reset through a synchronizer of its own. At the edge where it first sees the reset it drops a start that is waiting, and while it sees the reset it clears the flag and tag of a start in flight, so such a start is lost and the first snapshot after the reset shows neither busy nor done. A start written after that edge waits until the core's acknowledge falls after the reset, and the core, which is then clearing both sets, refuses it. The core keeps ``span_ready`` low until the configuration has arrived and both sets are cleared. A reset of ``hclk`` alone returns ``CTRL`` and ``BACKGROUND`` to their defaults, and the ``hclk`` side sends them once its reset ends, so a running core stops at the next line boundary. Status, run state and BIST state are always read from the core's snapshot, never from the ``hclk`` copy. The port-level outcomes are listed in :ref:`interface-resets`.
 
 Modes
 -----
@@ -481,7 +481,7 @@ Revision C (release 3.0)
 
 Release 3.0 corrects the crossings' behaviour in reset and the end of BIST, as described under :ref:`plan-resets`, Clocks and clock gating, and BIST, and ``ID`` reads 0x485A0103. The source is the released RTL and testbench with the patches of ``eco/``, ``eco/blank/`` and ``revision_c/`` applied to a copy, so the line blank is now ordinary logic.
 
-The corrections change the enables of two clock gates, the reset values of the configuration handshake on the core side and the reset of four ``hclk`` flops, and add a synchronizer on ``hclk``. A metal change would need flops with an asynchronous set, which the spare clusters do not hold, and new sinks on the ungated ``hclk`` tree, so release 3.0 is a new all-layer run instead. Revision C is revision B's stage scripts and settings (:ref:`plan-revision-b`) run on the new netlist, with the same outline, pins, macro placement, channels and power grid, so the abstract's pins stay where they are. Its spares are placed afresh and all are free. The sign-off configuration is ``signoff/hilsa_zb_c.toml``, on the same limits, the build folder is ``build/c`` and the views go to ``views_3.0/``.
+The corrections change the enables of two clock gates, the reset values of the configuration handshake on the core side and the reset of four ``hclk`` flops, and add a synchronizer on ``hclk`` with a flop that marks the edge where it first shows the core reset. A metal change would need flops with an asynchronous set, which the spare clusters do not hold, and new sinks on the ungated ``hclk`` tree, so release 3.0 is a new all-layer run instead. Revision C is revision B's stage scripts and settings (:ref:`plan-revision-b`) run on the new netlist, with the same outline, pins, macro placement, channels and power grid, so the abstract's pins stay where they are. Its spares are placed afresh and all are free. The sign-off configuration is ``signoff/hilsa_zb_c.toml``, on the same limits, the build folder is ``build/c`` and the views go to ``views_3.0/``.
 
 The scripts and patches of releases 1.0 to 2.1 stay in the tree. ``make signoff`` and CI build revision C only, and each earlier release is rebuilt in a clean checkout of its own commit.
 

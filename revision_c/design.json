@@ -76,7 +76,7 @@
       "+test=edges +then=blank_reset",
       "+test=backtofront",
       "+test=ahb +then=blank_fields",
-      "+test=bist +then=bist_cut_off",
+      "+test=bist +then=bist_cut_off,bist_after_reset",
       "+test=reset_core +then=snapshot_hold",
       "+test=reset_ahb +then=config_hold",
       "+test=reset_both +then=blank_counters"

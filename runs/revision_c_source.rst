@@ -60,6 +60,27 @@ Tests
 
 Every run also checks ``ID`` = 0x485A0103, so on release 2.1's RTL the runs without a new test fail on ``ID`` alone. On the mended copy the sign-off bench check passed 16 of 16 items, with the workload's figures unchanged (1,448 cycles a line, readout 480 cycles).
 
+BIST start written just after ``rst_core_n`` rises
+---------------------------------------------------
+
+The first mend above cleared ``start_waiting_q`` at every ``hclk`` edge at which ``core_up`` read 0. ``core_up`` is the two-flop ``hclk`` synchronizer of the core's reset, which ``hilsa_reset_sync`` releases at the second ``clk_core`` edge after ``rst_core_n`` rises, so it reads 0 for up to two more ``hclk`` edges after that. A start whose write ended in that window was cleared at the edge of its own write: it was neither run nor refused, and ``STATUS`` never showed it. The interface manual (Resets) judges such a start like any other, and the core is clearing both sets then, so it must be refused.
+
+``hilsa_cdc`` now keeps a flop ``core_up_q`` behind ``core_up``, and ``start_waiting_q`` is cleared only at the edge at which ``core_up`` falls (``core_up_q && !core_up``), besides its launch. A start that is waiting or in flight when the reset reaches the ``hclk`` side is lost as before, and ``start_sent_q`` and ``start_tag_q`` keep their ``core_up`` term. A start written after that edge, while ``rst_core_n`` is low or after it rises, waits until the core's acknowledge falls after the reset, and the core refuses it. The acknowledge falls at least three ``clk_core`` cycles after the core's reset is released, through the same kind of synchronizer, so the launch never comes before ``core_up`` has risen. The interface manual (Resets) and the plan (Resets) state the new rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - RTL before this mend
+     - mended RTL
+   * - ``+test=bist +then=bist_cut_off,bist_after_reset``
+     - from stopped and idle (``STATUS`` 0x06), ``rst_core_n`` held 4 cycles and released at 16 phases of both clocks, ``BIST_CTRL`` = 7 handed to the AHB master at the release or 0.9 ns after it (data phase at the second or third ``hclk`` edge); then 4 starts written 250 to 285 ns into a 1 us core reset; ``STATUS`` read until at rest
+     - fail, 20 of 20 steps: "STATUS reads 00000006 right after the start, data phase at hclk edge 3, expected busy (0e, 88 or 8a)"
+     - pass, ``STATUS`` 0x0E right after each write, then 0x88, 0x8A, 0xA2 and 0x26 at rest
+
+``+then`` now takes a list of tests separated by commas, since the sign-off allows 12 bench runs and ``backtofront`` and ``workload`` take none. On the mended copy the sign-off bench check passed 16 of 16 items (``signoff run signoff/hilsa_zb_c.toml --only lock,design,bench``), with the workload's figures unchanged. The read right after a write at the release always showed the held snapshot with the pending start (0x0E), so the test also accepts 0x88 and 0x8A there but never sees them, and it tries the write in the reset only 250 ns or more after the fall, not near the edge at which the reset reaches the ``hclk`` side.
+
 Not shown
 ---------
 
