@@ -67,7 +67,7 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.sha
 	$(call backend_timing,$@,cts)
 
 # routing, fill and parasitics
-$(eval $(call backend_checksums,route,$(BACKEND_DIR)/cts.odb flow/route.tcl flow/kit.tcl $(MODE_SDC)))
+$(eval $(call backend_checksums,route,$(BACKEND_DIR)/cts.odb flow/route.tcl flow/kit.tcl $(DB_PROCS) $(TIMING_PROCS) $(MODE_SDC)))
 $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_stage,flow/route.tcl,route)
 	$(call backend_timing,$@,route,SPEF_SLOW=$(BACKEND_DIR)/routed.spef SPEF_FAST=$(BACKEND_DIR)/routed.spef)

@@ -189,6 +189,26 @@ if {[setting rebuffer_enables]} {
   puts "cts: [llength $enable_buffers] buffers taken off the gate enables"
 }
 
+# enable drivers
+# a gate stands at the centroid of its sinks, often hundreds of um from the logic of its
+# enable, and the library's complex cells come in one weak size (sg13g2_nand4_1 took 1.2 ns
+# into such a wire), so a strong buffer is placed beside each distant driver
+if {[llength [setting enable_driver_distance]]} {
+  set driver_buffers 0
+  foreach gate $gates {
+    set net [[$gate findITerm GATE] getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_repeater [$driver getInst]]} continue
+    set from [center [$driver getInst]]
+    if {[distance $from [center $gate]] < [setting enable_driver_distance]} continue
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -net [sta::find_net [$net getName]] \
+      -location $from -buffer_name enable_driver_$driver_buffers -net_name enable_driver_${driver_buffers}_net
+    incr driver_buffers
+  }
+  puts "cts: $driver_buffers strong buffers beside distant gate enable drivers"
+}
+
 # points clear of the macros
 # a tree buffer that falls on a macro or its halo moves north or south into the nearest
 # channel, since the channels run east to west
@@ -708,7 +728,7 @@ repair_design
 if {[setting repair_test_nets]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100
+repair_setup [setting cts_setup_margin] [setting rebuffer_chain]
 repair_timing -hold -hold_margin [setting cts_hold_margin]
 detailed_placement
 check_placement -verbose

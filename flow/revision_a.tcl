@@ -27,6 +27,8 @@ dict set settings lead_target 0.34
 dict set settings lead_fast_min 0.15
 dict set settings cts_setup_margin 0.05
 dict set settings cts_hold_margin 0.05
+dict set settings rebuffer_chain {}
+dict set settings enable_driver_distance {}
 
 # routing
 dict set settings crossing_limit {}

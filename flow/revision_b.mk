@@ -97,7 +97,8 @@ $(B_BACKEND)/cts.odb: $(B_DIR)/cts.sha
 	$(call b_stage,flow/timing.tcl,cts_timing_bist,DB=$@ STAGE=cts MODE=bist)
 	@grep -h '^timing ' $(B_DIR)/logs/cts_timing_*.log
 
-$(eval $(call b_checksums,route,$(B_BACKEND)/cts.odb flow/route.tcl flow/kit.tcl $(B_ROUTE_PROCS) $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(eval $(call b_checksums,route,$(B_BACKEND)/cts.odb flow/route.tcl flow/kit.tcl $(B_ROUTE_PROCS) $(DB_PROCS) $(TIMING_PROCS) \
+  $(B_DIR)/settings/route.tcl $(MODE_SDC)))
 $(B_BACKEND)/routed.odb: $(B_DIR)/route.sha
 	$(call b_stage,flow/route.tcl,route)
 

@@ -1,4 +1,6 @@
 source flow/kit.tcl
+source flow/db_procs.tcl
+source flow/timing_procs.tcl
 
 read_db [setting backend_dir]/cts.odb
 set ::clock_tree_built 1
@@ -29,7 +31,7 @@ repair_design {*}[setting route_design_margins]
 if {[setting repair_test_nets]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-repair_timing -setup -setup_margin [setting route_setup_margin] -repair_tns 100
+repair_setup [setting route_setup_margin] [setting rebuffer_chain]
 repair_timing -hold -hold_margin [setting route_hold_margin]
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1

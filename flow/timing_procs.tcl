@@ -63,3 +63,47 @@ proc capture_room {iterms} {
   }
   return $room
 }
+
+# setup repair without rebuffer chains
+# repair_timing can string dozens of single-load rebuffer cells on the side branch of a net
+# that it isolates, and that branch then becomes the worst path with no move left to mend it.
+# Chains of min_length cells or more are taken out, and the repair runs again with resizing
+# and pin swaps alone, so that it cannot build them again.
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next {}
+  set fed {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set fed [[lindex $loads 0] getName] 1
+    }
+  }
+  set chains {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name] || [dict exists $fed $name]} continue
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc repair_setup {margin min_chain} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100
+  if {![llength $min_chain]} return
+  set chains [rebuffer_chains $min_chain]
+  puts "repair: [llength $chains] rebuffer chains of $min_chain cells or more, lengths [lmap chain $chains {llength $chain}]"
+  if {![llength $chains]} return
+  remove_buffers {*}[concat {*}$chains]
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+}
