@@ -1,10 +1,70 @@
 Revision C: the layout of release 3.0
 =====================================
 
-Revision C is release 3.0's netlist laid out by revision B's stage scripts and settings (``make c-gds``, which runs the rules of ``flow/revision_b.mk`` under ``build/c`` with ``flow/revision_c.tcl``). Every stage used 8 threads. Synthesis of the patched copy (``build/c/src``, commit a62136e) took 35 s, and the flow ran from the floorplan to the GDS in one pass with no setting changed.
+Revision C is release 3.0's netlist laid out by revision B's stage scripts and settings (``make c-gds``, which runs the rules of ``flow/revision_b.mk`` under ``build/c`` with ``flow/revision_c.tcl``). Every stage uses 8 threads. The source was mended once more after the first layout (a BIST start written just after ``rst_core_n`` rises, runs/revision_c_source.rst), which adds one ``hclk`` flop and a few gates, so the whole flow was run again from synthesis (45 s) on the mended copy (commit 36a70b6).
+
+Mended source
+-------------
+
+Revision B's scripts did not close the new netlist. The setup repair after the tree strung chains of 33 and 25 single-load ``rebuffer`` cells on side branches of the fine walk's gate enable net, one of which became the worst path (``u_fine_walk.depth_rd_en``, 35 buffers in series), and no later stage repairs setup:
+
+.. code-block:: text
+
+   timing cts func: setup WNS -1.669 TNS -4.948 at slow, hold WNS 0.050 TNS 0.000 at fast
+   route: after repair, setup -1.943 ns, hold 0.094 ns
+
+With the chains taken out after each setup repair and the repair run again without buffering, the tree stage ended at -0.687 ns and the repair at global route at -0.416 ns, both on the fine walk's gate enable. Its last driver, an ``sg13g2_nand4_1`` (the library's only size), drove about 0.08 pF of wire to the gate, which stands at the centroid of its flops in the four lanes, in 1.17 ns with a 1.47 ns slew. Both runs were stopped during detailed routing. The flow of commit cbafcf1 takes the chains out (setting ``rebuffer_chain``) and places an ``sg13g2_buf_8`` beside every gate enable driver more than 200 um from its gate before the repair after the tree (setting ``enable_driver_distance``), both for revision C only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - global placement, spares
+     - 394
+     - 70 clusters, 630 cells, 11,558 um2, as in the first layout
+   * - placement, scan
+     - 90, 38
+     -
+   * - tree
+     - 366, and 46 and 45 for hold in bist and shift
+     - 42 enable buffers; chains of 25 and 4 cells taken out; setup -0.005 ns at slow in func (TNS -0.009 ns, on placement estimates), hold +0.050 ns at fast
+   * - route
+     - 2,434
+     - no overflow at global route (18.4% of the resources, Metal2 31.2%, Metal3 33.6%), setup -0.050 ns and hold -0.123 ns on the global routes, +0.158 and +0.092 ns after the repair, no chain left; detailed routing with 0 violations; 963,804 um2 of cells without fill
+   * - repair stage
+     - 1,823
+     - setup +0.642 ns at slow, hold +0.038 ns at fast in func, no antenna or router violation
+   * - clock-pin slew stage
+     - 1,257
+     - worst flop clock pin 0.312 ns before, 0.223 ns after at slow (extracted); setup +0.333 ns
+   * - clock balance rounds 1 and 2
+     - 1,925, 2,669
+     - flops at slow 2.613 to 2.933 ns before round 2; setup +0.309 ns and hold +0.033 ns at fast in func after round 2 (968,021 um2)
+
+The run was stopped during the third balance round. The last repair, the two macro clock lead rounds, the final database, the GDS and the views of this layout are still to be made, and ``make c-gds`` goes on from the second round's database when its inputs are unchanged, so the layout has no sign-off run yet.
+
+``make c-route-checks`` on its routed database missed the stage bars as the first layout did (signoff/pending, rows ``c_clock_tree`` and ``c_tail_check``), and every strip crossing was within its limit this time:
+
+.. code-block:: text
+
+   ok    insertion delay 2.806 ns, limit 2.85
+   MISS  skew 0.650 ns over every sink, limit 0.57
+   MISS  flop spread 0.470 ns, budget 0.27
+   tail check: 10 of 10 nets near a limit estimated below 0.8 of their extracted load, 0 without an estimate
+   crossing: 64 segments within the limit
+   PASS  electrical   28 of 28 items passed
+   FAIL  clocks       21 of 24 items passed
+           fail slew/func/typ_1p20V_25C: 212.67 ps (at most 150), u_buf0.coarse_a_addr_q[6]$_DFF_P_/CLK; 27 of 8204 pins over
+
+Earlier source
+--------------
+
+The first layout of revision C was release 3.0's netlist before its last mend, laid out by revision B's stage scripts and settings (``make c-gds``, which runs the rules of ``flow/revision_b.mk`` under ``build/c`` with ``flow/revision_c.tcl``). Every stage used 8 threads. Synthesis of the patched copy (``build/c/src``, commit a62136e) took 35 s, and the flow ran from the floorplan to the GDS in one pass with no setting changed.
 
 Stages
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +104,7 @@ Stages
      - 9 scan input nets renamed
 
 Routed database before the later stages
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make c-route-checks`` on the routed database, as for revision B, missed the same stage bars that revision B's did, and the later stages mend them (signoff/pending, rows ``c_clock_tree`` and ``c_tail_check``):
 
@@ -60,7 +120,7 @@ Routed database before the later stages
            fail slew/func/typ_1p20V_25C: 196.51 ps (at most 150), u_buf0.color_rd_data[26]$_DFF_P_/CLK; 9 of 8203 pins over
 
 Final database
---------------
+~~~~~~~~~~~~~~
 
 The own clock-tree check on the final database (``make c-own-checks``) passes insertion, skew and spread at slow, but five macro clock pins of three port groups lie outside the lead window of 0.25 to 0.35 ns:
 

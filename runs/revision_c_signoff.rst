@@ -1,7 +1,7 @@
 Revision C: recorded sign-off run
 =================================
 
-``signoff run signoff/hilsa_zb_c.toml --record -j 8`` on revision C's final database and the committed views_3.0/ ran from 00:05 to 01:42 UTC beside ``make c-own-checks`` and a CI trial at the lowest priority, and ended SIGNOFF PASS, 30 passed. Its figures are in runs/signoff.csv: setup +0.467 ns at slow, hold +0.041 ns at fast, 36,584 cells after synthesis, cell area 962,786 um2, wire length 3.83 m, power 51.253 mW (bench average), 12 exceptions over 1,264 endpoints. The DRC step took 5,841 s, most of it in one deck on one core.
+This run is of revision C's first layout, of the source before its last mend (commit 1dd366b); the layout of the mended source is in runs/revision_c_flow.rst. ``signoff run signoff/hilsa_zb_c.toml --record -j 8`` on revision C's final database and the committed views_3.0/ ran from 00:05 to 01:42 UTC beside ``make c-own-checks`` and a CI trial at the lowest priority, and ended SIGNOFF PASS, 30 passed. Its figures are in runs/signoff.csv: setup +0.467 ns at slow, hold +0.041 ns at fast, 36,584 cells after synthesis, cell area 962,786 um2, wire length 3.83 m, power 51.253 mW (bench average), 12 exceptions over 1,264 endpoints. The DRC step took 5,841 s, most of it in one deck on one core.
 
 .. code-block:: text
 

@@ -349,3 +349,33 @@ without the macros.
      - DRC 3 of 3 items
      - 962,786
      - revision_c_flow.rst, revision_c_signoff.rst
+   * - revision C on the mended source, revision B's rules as at 36a70b6, 8 threads (``make c-gds``), stopped in detailed routing
+     - revision_c/rtl.patch (36a70b6) on eco/blank/rtl.patch on eco/rtl.patch on 33b4859
+     - global route; rebuffer chains of up to 35 cells on the fine walk's gate enable
+     - -1.943 (global routes, after repair)
+     - not read
+     - +0.094
+     - 0
+     - not run
+     - not measured
+     - revision_c_flow.rst
+   * - the same with the rebuffer chains taken out after each setup repair, stopped in detailed routing
+     - the same
+     - global route; fine walk's gate enable driven by an ``sg13g2_nand4_1`` over a long wire
+     - -0.416 (global routes, after repair)
+     - not read
+     - +0.092
+     - 0
+     - not run
+     - not measured
+     - revision_c_flow.rst
+   * - revision C on the mended source with the flow of cbafcf1 (chains taken out, strong buffers beside distant enable drivers), 8 threads, stopped during the third clock balance round; ``make c-gds`` goes on from the second round's database
+     - the same
+     - second clock balance round
+     - +0.309 (extracted)
+     - 0.000
+     - +0.033 at fast
+     - 0
+     - router 0
+     - 968,021 (without fill)
+     - revision_c_flow.rst
