@@ -39,11 +39,14 @@ With the chains taken out after each setup repair and the repair run again witho
    * - clock-pin slew stage
      - 1,257
      - worst flop clock pin 0.312 ns before, 0.223 ns after at slow (extracted); setup +0.333 ns
-   * - clock balance rounds 1 and 2
-     - 1,925, 2,669
-     - flops at slow 2.613 to 2.933 ns before round 2; setup +0.309 ns and hold +0.033 ns at fast in func after round 2 (968,021 um2)
+   * - clock balance rounds 1 to 3
+     - 1,925, 2,669, 1,345
+     - flops at slow 2.613 to 2.933 ns after round 2 (968,021 um2) and 2.621 to 2.953 ns after round 3 (window 2.62 to 2.91, so the spread of 0.332 ns is over the 0.3 ns budget); setup +0.305 ns and hold +0.027 ns at fast in func after round 3
+   * - last repair
+     - 1,603
+     - setup +0.311 ns at slow, hold +0.038 ns at fast in func, +0.033 ns in bist; one spare cell (spare_04_tie0, 37.9 um out) moved back to its cluster
 
-The run was stopped during the third balance round. The last repair, the two macro clock lead rounds, the final database, the GDS and the views of this layout are still to be made, and ``make c-gds`` goes on from the second round's database when its inputs are unchanged, so the layout has no sign-off run yet.
+The run was stopped during the macro clock lead rounds. The lead rounds, the final database, the GDS and the views of this layout are still to be made, and ``make c-gds`` goes on from the last finished stage's database when its inputs are unchanged, so the layout has no sign-off run yet.
 
 ``make c-route-checks`` on its routed database missed the stage bars as the first layout did (signoff/pending, rows ``c_clock_tree`` and ``c_tail_check``), and every strip crossing was within its limit this time:
 

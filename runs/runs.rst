@@ -369,13 +369,13 @@ without the macros.
      - not run
      - not measured
      - revision_c_flow.rst
-   * - revision C on the mended source with the flow of cbafcf1 (chains taken out, strong buffers beside distant enable drivers), 8 threads, stopped during the third clock balance round; ``make c-gds`` goes on from the second round's database
+   * - revision C on the mended source with the flow of cbafcf1 (chains taken out, strong buffers beside distant enable drivers), 8 threads, stopped during the macro clock lead rounds; ``make c-gds`` goes on from the last finished stage's database
      - the same
-     - second clock balance round
-     - +0.309 (extracted)
+     - last repair
+     - +0.311 (extracted)
      - 0.000
-     - +0.033 at fast
+     - +0.038 at fast
      - 0
      - router 0
-     - 968,021 (without fill)
+     - 968,021 (without fill, after the second balance round)
      - revision_c_flow.rst
