@@ -45,8 +45,11 @@ With the chains taken out after each setup repair and the repair run again witho
    * - last repair
      - 1,603
      - setup +0.311 ns at slow, hold +0.038 ns at fast in func, +0.033 ns in bist; one spare cell (spare_04_tie0, 37.9 um out) moved back to its cluster
+   * - macro clock lead round 1
+     - 1,586
+     - 28 cells swapped; setup +0.304 ns at slow and hold +0.031 ns at fast in func
 
-The run was stopped during the macro clock lead rounds. The lead rounds, the final database, the GDS and the views of this layout are still to be made, and ``make c-gds`` goes on from the last finished stage's database when its inputs are unchanged, so the layout has no sign-off run yet.
+The run was stopped at the start of the second macro clock lead round. That round, the final database, the GDS and the views of this layout are still to be made, and ``make c-gds`` goes on from the last finished stage's database when its inputs are unchanged, so the layout has no sign-off run yet.
 
 ``make c-route-checks`` on its routed database missed the stage bars as the first layout did (signoff/pending, rows ``c_clock_tree`` and ``c_tail_check``), and every strip crossing was within its limit this time:
 

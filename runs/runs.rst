@@ -369,12 +369,12 @@ without the macros.
      - not run
      - not measured
      - revision_c_flow.rst
-   * - revision C on the mended source with the flow of cbafcf1 (chains taken out, strong buffers beside distant enable drivers), 8 threads, stopped during the macro clock lead rounds; ``make c-gds`` goes on from the last finished stage's database
+   * - revision C on the mended source with the flow of cbafcf1 (chains taken out, strong buffers beside distant enable drivers), 8 threads, stopped at the start of the second macro clock lead round; ``make c-gds`` goes on from the last finished stage's database
      - the same
-     - last repair
-     - +0.311 (extracted)
+     - first macro clock lead round
+     - +0.304 (extracted)
      - 0.000
-     - +0.038 at fast
+     - +0.031 at fast
      - 0
      - router 0
      - 968,021 (without fill, after the second balance round)

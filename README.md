@@ -15,7 +15,7 @@ Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
 | 2.0 | 69b84da | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | `make signoff` in a clean checkout from an empty build folder (SIGNOFF PASS, 31 passed, and every own check), then `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.0.rst) |
 | 2.1 | e649522 | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | `make signoff` in a clean checkout from an empty build folder (both databases built, both sign-off runs SIGNOFF PASS and every own check on both), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8`: SIGNOFF PASS, 32 passed, and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.1.rst) |
-| 3.0 | not yet released | revision C: the crossings' reset behaviour and the end of BIST corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | not signed off: the recorded sign-off run (runs/revision_c_signoff.rst) is of the first layout, of the source before its last mend (a BIST start written just after `rst_core_n` rises, runs/revision_c_source.rst); the layout of the mended source has run to its last repair (runs/revision_c_flow.rst) |
+| 3.0 | not yet released | revision C: the crossings' reset behaviour and the end of BIST corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | not signed off: the recorded sign-off run (runs/revision_c_signoff.rst) is of the first layout, of the source before its last mend (a BIST start written just after `rst_core_n` rises, runs/revision_c_source.rst); the layout of the mended source has run to its first macro clock lead round (runs/revision_c_flow.rst) |
 
 At the head of main, `make signoff` and CI build revision C alone. The scripts and patches of the earlier releases stay in the tree, outside that build and CI, and each earlier release is rebuilt in a clean checkout of its own commit from an empty build folder: release 1.0 at 953fb1f and 1.0.1 at 25df1d2 by `make signoff`, release 1.1 at 4f38b8e by `make eco-signoff`, release 2.0 at 69b84da by `make signoff`, and release 2.1 at e649522 by `make signoff` (about 4 h 20 min on 8 threads), each followed by the `--release` runs of its row above. The head's revision B rules take parameters for revision C, and its crossing constraints name one more synchronizer, so `make signoff-b` at the head no longer rebuilds release 2.0's database bit for bit.
 
@@ -95,7 +95,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). The source now also keeps a BIST start written in the first `hclk` cycles after `rst_core_n` rises, which the core refuses, where the earlier source dropped it; the test `bist_after_reset` fails on the earlier source and passes on the mended one. The recorded sign-off run (SIGNOFF PASS, 30 passed, runs/revision_c_signoff.rst) is of the layout of the earlier source, so the mended source needs its own layout and sign-off run, and release 3.0 is not yet released. On the mended netlist revision B's scripts left setup 1.9 ns short at global route, so revision C now takes rebuffer chains out after each setup repair and buffers distant gate enable drivers (doc/plan.rst, section Revision C); its layout with those settings reached +0.311 ns of setup and +0.038 ns of hold after its last repair, with a flop spread of 0.332 ns at slow after the third balance round (budget 0.3), and its macro clock lead rounds, GDS, views, sign-off run and own checks are still to be made.
+* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). The source now also keeps a BIST start written in the first `hclk` cycles after `rst_core_n` rises, which the core refuses, where the earlier source dropped it; the test `bist_after_reset` fails on the earlier source and passes on the mended one. The recorded sign-off run (SIGNOFF PASS, 30 passed, runs/revision_c_signoff.rst) is of the layout of the earlier source, so the mended source needs its own layout and sign-off run, and release 3.0 is not yet released. On the mended netlist revision B's scripts left setup 1.9 ns short at global route, so revision C now takes rebuffer chains out after each setup repair and buffers distant gate enable drivers (doc/plan.rst, section Revision C); its layout with those settings reached +0.304 ns of setup and +0.031 ns of hold after its first macro clock lead round, with a flop spread of 0.332 ns at slow after the third balance round (budget 0.3), and its second lead round, GDS, views, sign-off run and own checks are still to be made.
 * Five of revision C's 44 macro clock pins lie outside the lead window at slow after its two lead rounds, so `make c-own-checks` fails its clock-tree check on that item; every other own check passes (signoff/pending, `c_macro_lead`).
 * Revision C misses the clock-tree stage bars and the tail of the wire estimates on its routed database before its later stages, as revision B did (signoff/pending, `c_clock_tree`, `c_tail_check`), and revision B's rows `b_clock_tree` and `b_tail_check` stand for release 2.0's layout.
 * The new tests of release 3.0 are zero-delay RTL simulations, which show the held-word fault only at some reset phases and the idle clock check only through an assertion (runs/revision_c_source.rst).
