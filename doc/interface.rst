@@ -353,7 +353,7 @@ Port                            While its domain is in reset
 
 No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is at the first ``hclk`` edge after ``hresetn`` rises is taken normally. A span offered in the first cycle after ``rst_core_n`` rises waits until ``span_ready`` rises.
 
-A reset of ``clk_core`` alone returns the core to its defaults, clears both sets and every counter, and drops the spans and the partly sent line that it held. The span source should resume at the start of a line, because the next accepted span starts a new line. The ``hclk`` side sends its held ``CTRL`` and ``BACKGROUND`` to the core again with no software action, and the core then runs with them. The ``hclk`` side sees the core reset at the second ``hclk`` edge after ``rst_core_n`` falls. A BIST start whose write ends at or before that edge and that has not come back in a snapshot is lost and is not repeated, and the first snapshot after the reset shows ``bist_busy`` = 0 and ``bist_done`` = 0. A start whose write ends at a later edge, while ``rst_core_n`` is low or after it has risen, is kept and is judged once the reset has ended. The core is then clearing both sets, so the start is refused. The same holds for the first two ``hclk`` edges after ``hresetn`` rises while ``rst_core_n`` is low. While ``rst_core_n`` is low no snapshot arrives, so the snapshot registers keep their last values until the first snapshot after the reset.
+A reset of ``clk_core`` alone returns the core to its defaults, clears both sets and every counter, and drops the spans and the partly sent line that it held. The span source should resume at the start of a line, because the next accepted span starts a new line. The ``hclk`` side sends its held ``CTRL`` and ``BACKGROUND`` to the core again with no software action, and the core then runs with them. The ``hclk`` side sees the core reset at the second ``hclk`` edge after ``rst_core_n`` falls. A BIST start whose write ends at or before that edge and that has not come back in a snapshot is lost and is not repeated, and the first snapshot after the reset shows ``bist_busy`` = 0 and ``bist_done`` = 0. A start whose write ends at a later edge, while ``rst_core_n`` is low or after it has risen, is kept and is judged once the reset has ended. The core is then clearing both sets, so the start is refused. When the core is still in reset at the first ``hclk`` edge after ``hresetn`` rises, the ``hclk`` side sees the core reset at the second, with the same outcome. The core leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. While ``rst_core_n`` is low no snapshot arrives, so the snapshot registers keep their last values until the first snapshot after the reset.
 
 A reset of ``hclk`` alone returns ``CTRL`` and ``BACKGROUND`` to 0, and the ``hclk`` side sends them to the core once the reset ends, so a running core stops at the next line boundary and later lines use a black background. The core's counters and state are unchanged. Until the first snapshot after ``hresetn``, the snapshot registers read either 0 or the last snapshot before the reset.
 
