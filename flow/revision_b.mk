@@ -207,10 +207,32 @@ $(B_BACKEND)/clock_lead_2/final.odb: $(B_DIR)/clock_lead.sha
 	  SPEF_PREFIX=$(B_BACKEND)/clock_lead_1/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_lead_2)
 	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $(B_DIR)/logs/clock_lead_[12].log
 
+# revision C only (B_CLOCK_TRIM set): the clock trim stage (flow/clock_trim.tcl) takes pads out
+# above late leaves and a buffer out of a macro clock path whose lead is short, and a third
+# lead round follows it on its extraction
+B_CLOCK_LAST := $(B_BACKEND)/clock_lead_2/final.odb
+ifneq ($(B_CLOCK_TRIM),)
+B_CLOCK_LAST := $(B_BACKEND)/clock_lead_3/final.odb
+
+$(eval $(call b_checksums,clock_trim,$(B_BACKEND)/clock_lead_2/final.odb flow/clock_trim.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/clock_trim/final.odb: $(B_DIR)/clock_trim.sha
+	$(call b_stage,flow/clock_trim.tcl,clock_trim,DB_IN=$(B_BACKEND)/clock_lead_2/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_lead_2/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_trim)
+	@grep -h '^clock_trim: \(before\|after\|flops\|clock_leaf\|clk_delay\|u_\|[0-9]\)' $(B_DIR)/logs/clock_trim.log
+
+$(eval $(call b_checksums,clock_lead_3,$(B_BACKEND)/clock_trim/final.odb flow/clock_lead.tcl $(DB_PROCS) \
+  $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl $(B_DIR)/settings/route.tcl $(MODE_SDC)))
+$(B_BACKEND)/clock_lead_3/final.odb: $(B_DIR)/clock_lead_3.sha
+	$(call b_stage,flow/clock_lead.tcl,clock_lead_3,ROUND=3 DB_IN=$(B_BACKEND)/clock_trim/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_trim/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_lead_3)
+	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $(B_DIR)/logs/clock_lead_3.log
+endif
+
 # each port's net takes the port's name, so that the netlist written from the database is right
-$(eval $(call b_checksums,port_nets,$(B_BACKEND)/clock_lead_2/final.odb flow/port_nets.tcl flow/kit.tcl))
+$(eval $(call b_checksums,port_nets,$(B_CLOCK_LAST) flow/port_nets.tcl flow/kit.tcl))
 $(B_BACKEND)/port_nets.odb: $(B_DIR)/port_nets.sha
-	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_BACKEND)/clock_lead_2/final.odb DB_OUT=$@)
+	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_CLOCK_LAST) DB_OUT=$@)
 	@grep -h '^port_nets:' $(B_DIR)/logs/port_nets.log
 
 # the final database of revision B, its parasitics, GDS and hand-off views

@@ -58,7 +58,7 @@ $(C_SYNTH)/1_synth.v: $(C_DIR)/synth.sha
 C_MAKE = $(MAKE) B_DIR=$(C_DIR) B_NAME=C B_REVISION=c B_EXTRA_SETTINGS=flow/revision_c.tcl \
   B_CONFIG=$(C_CONFIG) B_SYNTH_SOURCE=$(C_SYNTH)/1_synth.v B_SRC_TARGET=c-src \
   B_RTL_FILES="$(C_RTL_FILES)" B_BENCH_FILES="$(C_BENCH_FILES)" B_ID=$(C_ID) \
-  B_CURRENT_DIR=build/signoff/hilsa_zb_c/ir B_RELEASE_VIEWS_DIR=views_3.0
+  B_CURRENT_DIR=build/signoff/hilsa_zb_c/ir B_RELEASE_VIEWS_DIR=views_3.0 B_CLOCK_TRIM=1
 
 c-floorplan:
 	$(C_MAKE) b-floorplan
