@@ -113,13 +113,13 @@ The two clocks are asynchronous, and no phase or frequency relation between them
 =============  =====  ==================  ==================  ==================
 Clock          Edge   Slow (ns)           Typical (ns)        Fast (ns)
 =============  =====  ==================  ==================  ==================
-``clk_core``   rise   2.176 to 2.672      1.373 to 1.730      0.915 to 1.185
-``clk_core``   fall   2.114 to 2.637      1.349 to 1.721      0.903 to 1.181
-``hclk``       rise   1.098 to 1.290      0.698 to 0.825      0.466 to 0.576
-``hclk``       fall   1.064 to 1.393      0.676 to 0.906      0.453 to 0.619
+``clk_core``   rise   2.175 to 2.669      1.373 to 1.712      0.916 to 1.166
+``clk_core``   fall   2.097 to 2.612      1.332 to 1.692      0.896 to 1.156
+``hclk``       rise   1.113 to 1.292      0.718 to 0.826      0.490 to 0.581
+``hclk``       fall   1.081 to 1.403      0.700 to 0.912      0.478 to 0.623
 =============  =====  ==================  ==================  ==================
 
-The clock-tree check of ``make c-own-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.913 ns at slow against the 3.0 ns limit.
+The clock-tree check of ``make c-own-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.910 ns at slow against the 3.0 ns limit.
 
 Port budgets
 ------------
@@ -182,64 +182,64 @@ At the chip level the block is timed from its Liberty view, whose figures count 
      - Fast (ns)
    * - ``span_valid``, ``span_data``
      - setup
-     - 0.676
-     - 0.292
-     - 0.098
+     - 0.983
+     - 0.460
+     - 0.195
    * - ``span_valid``, ``span_data``
      - hold
-     - 1.919
-     - 1.250
-     - 0.858
+     - 1.664
+     - 1.074
+     - 0.746
    * - ``pix_ready``
      - setup
-     - 0.612
-     - 0.367
-     - 0.230
+     - 0.349
+     - 0.231
+     - 0.154
    * - ``pix_ready``
      - hold
-     - 0.872
-     - 0.625
-     - 0.478
+     - 1.931
+     - 1.229
+     - 0.831
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
      - setup
-     - 0.991
-     - 0.547
-     - 0.329
+     - 0.975
+     - 0.539
+     - 0.326
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hwdata``, ``hready``
      - hold
-     - 0.611
-     - 0.403
-     - 0.300
+     - 0.622
+     - 0.415
+     - 0.308
    * - ``hresetn``
      - recovery
-     - 1.871
-     - 1.090
-     - 0.615
+     - 1.163
+     - 0.716
+     - 0.440
    * - ``hresetn``
      - removal
-     - 0.751
-     - 0.502
-     - 0.357
+     - 0.822
+     - 0.540
+     - 0.377
    * - ``rst_core_n``
      - recovery
-     - -1.361
-     - -0.883
-     - -0.616
+     - -1.348
+     - -0.862
+     - -0.592
    * - ``span_ready``
      - clock to output
-     - 3.100
-     - 1.951
-     - 1.307
+     - 3.173
+     - 1.990
+     - 1.328
    * - ``pix_valid``, ``pix_eol``, ``pix_line``, ``pix_data``
      - clock to output
-     - 4.427
-     - 2.839
-     - 1.929
+     - 4.414
+     - 2.806
+     - 1.890
    * - ``hrdata``
      - clock to output
-     - 6.672
-     - 3.957
-     - 2.436
+     - 6.416
+     - 3.764
+     - 2.343
 
 Because the input paths are short, the hold times at the pins are a large part of the block's insertion delay. The chip's tree meets them by balancing each clock pin against the latency given under Clocks, after which the budgets of the first table apply. ``rst_core_n`` has no removal arc, because its assertion is asynchronous and its release is synchronized inside the block.
 

@@ -379,3 +379,23 @@ without the macros.
      - router 0
      - 968,021 (without fill, after the second balance round)
      - revision_c_flow.rst
+   * - the same run continued from the second macro clock lead round to the final database, GDS and views; sign-off run stopped in its DRC step
+     - the same
+     - final database; sign-off ``clocks`` failed (4 flop clock pins of one leaf over 150 ps at typical, 151.99 ps worst), own clock-tree check at slow missed the flop spread (0.333 ns) and 14 macro clock pins
+     - +0.304 (extracted)
+     - 0.000
+     - +0.031 at fast
+     - 0
+     - router 0; sign-off DRC not reached
+     - 969,483 (own hold-cell check)
+     - revision_c_flow.rst
+   * - the same with the clock trim stage and a third macro clock lead round (commit 95f14a9), 8 threads, ``make c-gds``
+     - the same
+     - final database, GDS and views; recorded sign-off run SIGNOFF PASS, 30 passed; ``make c-own-checks`` all passed
+     - +0.314 (sign-off)
+     - 0.000
+     - +0.0315 at fast (sign-off)
+     - 0
+     - DRC 3 of 3 items
+     - 969,432
+     - revision_c_flow.rst, revision_c_signoff.rst

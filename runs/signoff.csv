@@ -62,19 +62,19 @@ hilsa_zb_c,bench_idle_start_ns,40686
 hilsa_zb_c,bench_line_cycles,1448
 hilsa_zb_c,bench_partial_line_cycles,290
 hilsa_zb_c,bench_readout_cycles,480
-hilsa_zb_c,cell_area_um2,962786
+hilsa_zb_c,cell_area_um2,969432
 hilsa_zb_c,core_area_um2,4.73353e+06
 hilsa_zb_c,die_area_um2,5.12017e+06
 hilsa_zb_c,excepted_endpoints,1264
 hilsa_zb_c,exceptions,12
-hilsa_zb_c,hold_slack_ns,0.041372
+hilsa_zb_c,hold_slack_ns,0.0315
 hilsa_zb_c,max_delays_ns,8.7
 hilsa_zb_c,period_ns,8.7
-hilsa_zb_c,power_mw,51.2529
-hilsa_zb_c,setup_slack_ns,0.46718
-hilsa_zb_c,synth_cells,36584
-hilsa_zb_c,timed_endpoints,53406
-hilsa_zb_c,wire_length_um,3.82877e+06
+hilsa_zb_c,power_mw,52.3339
+hilsa_zb_c,setup_slack_ns,0.313501
+hilsa_zb_c,synth_cells,37115
+hilsa_zb_c,timed_endpoints,53418
+hilsa_zb_c,wire_length_um,3.85612e+06
 hilsa_zb_eco,bench_backtofront_line_cycles,1632
 hilsa_zb_eco,bench_idle_end_ns,84186
 hilsa_zb_eco,bench_idle_start_ns,40686

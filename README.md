@@ -4,7 +4,7 @@ Hilsa-ZB is the scanline z-buffer and span-rejection unit of a flight-simulator 
 
 <img src="runs/revision_c_routed.png" alt="revision C final layout, spare clusters in red and strip crossings in cyan" width="640">
 
-Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, signed off by `make signoff` and a `--release` run in a clean checkout with an empty build folder (runs/release_2.0.rst). Release 2.1 adds a line blank (`CTRL` bit 2) to release 2.0's database in metal alone, from 33 of its spare cells (runs/blank_eco.rst, runs/blank_eco_patch.png), and is signed off by its clean-checkout run (runs/release_2.1.rst). Revision C is release 3.0: the released RTL with the patches of releases 1.1 and 2.1 and of revision_c/, which correct the crossings' behaviour in reset and the end of BIST (runs/revision_c_source.rst), laid out afresh by revision B's stage scripts and settings (doc/plan.rst, section Revision C; runs/revision_c_flow.rst).
+Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1.1 (runs/revision_a.rst). Revision B is a new all-layer layout of release 1.1's function, with wire estimates fitted to the extraction and 70 spare clusters (doc/plan.rst, section Revision B). Its sign-off run on the final database ended SIGNOFF PASS and was recorded (runs/revision_b_signoff.rst), and every own check passes on that database, the clock tree at all three corners included (runs/revision_b_clock.rst). Revision B is the layout of release 2.0, signed off by `make signoff` and a `--release` run in a clean checkout with an empty build folder (runs/release_2.0.rst). Release 2.1 adds a line blank (`CTRL` bit 2) to release 2.0's database in metal alone, from 33 of its spare cells (runs/blank_eco.rst, runs/blank_eco_patch.png), and is signed off by its clean-checkout run (runs/release_2.1.rst). Revision C is release 3.0: the released RTL with the patches of releases 1.1 and 2.1 and of revision_c/, which correct the crossings' behaviour in reset and the end of BIST (runs/revision_c_source.rst), laid out afresh by revision B's stage scripts and settings with a clock trim stage and a third macro clock lead round of its own (doc/plan.rst, section Revision C; runs/revision_c_flow.rst).
 
 ## Releases
 
@@ -15,32 +15,32 @@ Three layouts carry the design. Revision A is the layout of releases 1.0.1 and 1
 | 1.1 | 4f38b8e | the less-or-equal depth test as a functional ECO on revision A (222 cells added, 2 removed, none moved), `ID` 0x485A0101 | `make eco-signoff` from an empty build folder, then `signoff run signoff/hilsa_zb_eco.toml --release -j 8`: SIGNOFF PASS, 32 passed (runs/release_1.1.rst) |
 | 2.0 | 69b84da | revision B: release 1.1's function on a new all-layer layout with 70 spare clusters, `ID` 0x485A0101 | `make signoff` in a clean checkout from an empty build folder (SIGNOFF PASS, 31 passed, and every own check), then `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.0.rst) |
 | 2.1 | e649522 | the line blank as a metal-only ECO on release 2.0's database (33 spare cells, no cell added, moved or resized), `ID` 0x485A0102 | `make signoff` in a clean checkout from an empty build folder (both databases built, both sign-off runs SIGNOFF PASS and every own check on both), then `signoff run signoff/hilsa_zb_blank.toml --release -j 8`: SIGNOFF PASS, 32 passed, and `signoff run signoff/hilsa_zb_b.toml --release -j 8`: SIGNOFF PASS, 31 passed (runs/release_2.1.rst) |
-| 3.0 | not yet released | revision C: the crossings' reset behaviour and the end of BIST corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | not signed off: the recorded sign-off run (runs/revision_c_signoff.rst) is of the first layout, of the source before its last mend (a BIST start written just after `rst_core_n` rises, runs/revision_c_source.rst); the layout of the mended source has run to its first macro clock lead round (runs/revision_c_flow.rst) |
+| 3.0 | not yet released | revision C: the crossings' reset behaviour, the end of BIST and a BIST start written just after `rst_core_n` rises corrected, on a new all-layer layout by revision B's scripts, `ID` 0x485A0103 | recorded sign-off run SIGNOFF PASS, 30 passed (runs/revision_c_signoff.rst) and every own check on the same database; the clean-checkout `make signoff` and the `--release` run are still to be made |
 
 At the head of main, `make signoff` and CI build revision C alone. The scripts and patches of the earlier releases stay in the tree, outside that build and CI, and each earlier release is rebuilt in a clean checkout of its own commit from an empty build folder: release 1.0 at 953fb1f and 1.0.1 at 25df1d2 by `make signoff`, release 1.1 at 4f38b8e by `make eco-signoff`, release 2.0 at 69b84da by `make signoff`, and release 2.1 at e649522 by `make signoff` (about 4 h 20 min on 8 threads), each followed by the `--release` runs of its row above. The head's revision B rules take parameters for revision C, and its crossing constraints name one more synchronizer, so `make signoff-b` at the head no longer rebuilds release 2.0's database bit for bit.
 
 ## Targets and figures
 
-The figures are those of revision C's first layout, built from the source before its last mend (commit 1dd366b): its recorded sign-off run (runs/revision_c_signoff.rst) and `make c-own-checks` on the same database. The layout of the mended source has not reached its final database yet (runs/revision_c_flow.rst), and its figures will replace these. Release 2.1's figures are in runs/release_2.1.rst and runs/blank_signoff.rst.
+The figures are those of revision C's layout of the mended source (commit 95f14a9, `make c-gds` on 8 threads): its recorded sign-off run (runs/revision_c_signoff.rst) and `make c-own-checks` on the same database, run beside it. Release 2.1's figures are in runs/release_2.1.rst and runs/blank_signoff.rst.
 
 | target | specification | release 3.0 (revision C) |
 |---|---|---|
-| clk_core setup | 8.70 ns at slow, 5% OCV; goal +0.20 ns | +0.467 ns (sign-off), goal met |
-| hold | every mode at slow and fast; goal +0.03 ns at fast | +0.041 ns (sign-off), goal met |
-| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | 36,584 cells after synthesis (sign-off `synth_cells`), within the bar |
-| insertion delay | at most 3.0 ns | 2.913 / 1.873 / 1.273 ns at slow / typical / fast |
-| skew | at most 0.6 ns | 0.521 / 0.375 / 0.285 ns at slow / typical / fast |
-| flop spread | 0.3 ns budget | 0.292 ns at slow |
-| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 39 of 44 pins in the window at slow; missed by set 1 coarse port A (0.235 ns), set 0 depth2 port B (0.249 ns) and one set 1 color1 pin (0.351 ns) (signoff/pending, `c_macro_lead`); positive at typical and fast |
+| clk_core setup | 8.70 ns at slow, 5% OCV; goal +0.20 ns | +0.314 ns (sign-off), goal met |
+| hold | every mode at slow and fast; goal +0.03 ns at fast | +0.0315 ns (sign-off), goal met by 1.5 ps |
+| size | about 30,000 cells planned; the sign-off size check allows 1.5 times that, 45,000 | 37,115 cells after synthesis (sign-off `synth_cells`), within the bar |
+| insertion delay | at most 3.0 ns | 2.910 / 1.854 / 1.253 ns at slow / typical / fast |
+| skew | at most 0.6 ns | 0.518 / 0.355 / 0.263 ns at slow / typical / fast |
+| flop spread | 0.3 ns budget | 0.291 ns at slow |
+| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window at slow (0.261 to 0.344 ns); positive at typical and fast |
 | clock-pin slew | 150 ps at typical | pass (sign-off clocks, 24 of 24 items) |
 | electrical | Liberty and SDC limits, a buffer at each port | pass, 28 of 28 items |
-| clock gating | at least 95% of flops behind gates | 99.70% (8,178 of 8,203, 70 spare flops apart) |
-| hold cell area | under 10%; revision B's goal under 5% | 3.22% (31,010 of 962,786 um2) |
-| idle power | standard cells at most 15% of full load | 5.31% (2.451 of 46.136 mW) |
-| partial-load power | at most 55% of full load | 31.14% (18.459 of 59.285 mW) |
-| IR drop | 1.6% per rail at full load | 0.296% VDD, 0.244% VSS |
-| current density | the technology LEF's DC limits | 14.9% of the limit at worst (Metal1) |
-| scan shift, four-state, memory BIST, views | pass on the final netlist | pass (chains of 981, 981, 980, 981, 981, 980, 981, 980 and 358 flops; BIST 89.7 us with `ID` 0x485A0103; each Liberty view checked against flat timing) |
+| clock gating | at least 95% of flops behind gates | 99.68% (8,178 of 8,204, 70 spare flops apart) |
+| hold cell area | under 10%; revision B's goal under 5% | 3.27% (31,725 of 969,432 um2) |
+| idle power | standard cells at most 15% of full load | 5.25% (2.492 of 47.424 mW) |
+| partial-load power | at most 55% of full load | 30.96% (18.752 of 60.573 mW) |
+| IR drop | 1.6% per rail at full load | 0.265% VDD, 0.248% VSS |
+| current density | the technology LEF's DC limits | 19.2% of the limit at worst (Metal1) |
+| scan shift, four-state, memory BIST, views | pass on the final netlist | pass (chains of 981, 981, 980, 981, 981, 980, 981, 980 and 359 flops; BIST 89.7 us with `ID` 0x485A0103; each Liberty view checked against flat timing) |
 | spares | about 2% of logic cells, every cell within about 200 um | 630 cells in 70 clusters, all free |
 | sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 passed, recorded (`signoff/hilsa_zb_c.toml`) |
 
@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 1,534 s on this machine (commit 01ccb6a, at the lowest priority beside revision C's layout run).
+It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 1,288 s on this machine (commit 55c2079, at the lowest priority beside revision C's sign-off run).
 
 | target | what it builds |
 |---|---|
@@ -95,8 +95,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Status
 
-* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). The source now also keeps a BIST start written in the first `hclk` cycles after `rst_core_n` rises, which the core refuses, where the earlier source dropped it; the test `bist_after_reset` fails on the earlier source and passes on the mended one. The recorded sign-off run (SIGNOFF PASS, 30 passed, runs/revision_c_signoff.rst) is of the layout of the earlier source, so the mended source needs its own layout and sign-off run, and release 3.0 is not yet released. On the mended netlist revision B's scripts left setup 1.9 ns short at global route, so revision C now takes rebuffer chains out after each setup repair and buffers distant gate enable drivers (doc/plan.rst, section Revision C); its layout with those settings reached +0.304 ns of setup and +0.031 ns of hold after its first macro clock lead round, with a flop spread of 0.332 ns at slow after the third balance round (budget 0.3), and its second lead round, GDS, views, sign-off run and own checks are still to be made.
-* Five of revision C's 44 macro clock pins lie outside the lead window at slow after its two lead rounds, so `make c-own-checks` fails its clock-tree check on that item; every other own check passes (signoff/pending, `c_macro_lead`).
+* Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). The source keeps a BIST start written in the first `hclk` cycles after `rst_core_n` rises, which the core refuses, where the first source of release 3.0 dropped it; the test `bist_after_reset` fails on that source and passes on the mended one. Its layout takes rebuffer chains out after each setup repair, buffers distant gate enable drivers, and adds a clock trim stage and a third macro clock lead round after revision B's two (doc/plan.rst, section Revision C). The recorded sign-off run on its final database ended SIGNOFF PASS, 30 passed (runs/revision_c_signoff.rst), and every own check passes on it. Release 3.0 is not yet released: the clean-checkout `make signoff` and the `--release` run are still to be made.
+* The first layout of release 3.0 (commit 1dd366b, the source before its last mend) and its recorded sign-off run are kept in runs/revision_c_flow.rst and runs/revision_c_signoff.rst. The layout of the mended source without the trim stage failed the sign-off clock-pin slew at typical on four pins and the own clock-tree check on the flop spread and 14 macro clock pins; its sign-off run was stopped during DRC (runs/revision_c_flow.rst).
 * Revision C misses the clock-tree stage bars and the tail of the wire estimates on its routed database before its later stages, as revision B did (signoff/pending, `c_clock_tree`, `c_tail_check`), and revision B's rows `b_clock_tree` and `b_tail_check` stand for release 2.0's layout.
 * The new tests of release 3.0 are zero-delay RTL simulations, which show the held-word fault only at some reset phases and the idle clock check only through an assertion (runs/revision_c_source.rst).
 * Release 2.1 (commit e649522) is signed off by its clean-checkout run (runs/release_2.1.rst), and release 2.0 (commit 69b84da) by its own (runs/release_2.0.rst).
