@@ -17,6 +17,7 @@ all: c-gds c-bench-check
 -include scripts/checks.mk
 -include scripts/power/reports.mk
 -include scripts/ir/ir.mk
+-include scripts/antenna/antenna.mk
 -include scripts/bist/bist.mk
 -include scripts/random_start/random_start.mk
 -include scripts/views/views.mk
