@@ -229,10 +229,39 @@ $(B_BACKEND)/clock_lead_3/final.odb: $(B_DIR)/clock_lead_3.sha
 	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $(B_DIR)/logs/clock_lead_3.log
 endif
 
+# revision C only (B_MACRO_DIODES set): a diode beside every macro input pin and every gate
+# that a macro output drives (flow/macro_diodes.tcl) after the last clock stage, a fourth lead
+# round, since the diodes and the new routes of the macro clock nets move the leads by up to
+# 0.04 ns, and the diode stage again for any pin that the round's hold repair left bare
+B_PORT_NETS_INPUT := $(B_CLOCK_LAST)
+ifneq ($(B_MACRO_DIODES),)
+B_PORT_NETS_INPUT := $(B_BACKEND)/macro_diodes_2/final.odb
+B_DIODE_PROCS := $(DB_PROCS) $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl \
+  $(B_DIR)/settings/route.tcl $(MODE_SDC)
+
+$(eval $(call b_checksums,macro_diodes,$(B_CLOCK_LAST) flow/macro_diodes.tcl $(B_DIODE_PROCS)))
+$(B_BACKEND)/macro_diodes/final.odb: $(B_DIR)/macro_diodes.sha
+	$(call b_stage,flow/macro_diodes.tcl,macro_diodes,DB_IN=$(B_CLOCK_LAST) \
+	  SPEF_PREFIX=$(dir $(B_CLOCK_LAST))after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/macro_diodes)
+	@grep -h '^macro_diodes: \(before\|after\|pin to diode\|macro data\|[0-9]\)' $(B_DIR)/logs/macro_diodes.log
+
+$(eval $(call b_checksums,clock_lead_4,$(B_BACKEND)/macro_diodes/final.odb flow/clock_lead.tcl $(B_DIODE_PROCS)))
+$(B_BACKEND)/clock_lead_4/final.odb: $(B_DIR)/clock_lead_4.sha
+	$(call b_stage,flow/clock_lead.tcl,clock_lead_4,ROUND=4 DB_IN=$(B_BACKEND)/macro_diodes/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/macro_diodes/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_lead_4)
+	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $(B_DIR)/logs/clock_lead_4.log
+
+$(eval $(call b_checksums,macro_diodes_2,$(B_BACKEND)/clock_lead_4/final.odb flow/macro_diodes.tcl $(B_DIODE_PROCS)))
+$(B_BACKEND)/macro_diodes_2/final.odb: $(B_DIR)/macro_diodes_2.sha
+	$(call b_stage,flow/macro_diodes.tcl,macro_diodes_2,DB_IN=$(B_BACKEND)/clock_lead_4/final.odb \
+	  SPEF_PREFIX=$(B_BACKEND)/clock_lead_4/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/macro_diodes_2)
+	@grep -h '^macro_diodes: \(before\|after\|every pin\|pin to diode\|macro data\|[0-9]\)' $(B_DIR)/logs/macro_diodes_2.log
+endif
+
 # each port's net takes the port's name, so that the netlist written from the database is right
-$(eval $(call b_checksums,port_nets,$(B_CLOCK_LAST) flow/port_nets.tcl flow/kit.tcl))
+$(eval $(call b_checksums,port_nets,$(B_PORT_NETS_INPUT) flow/port_nets.tcl flow/kit.tcl))
 $(B_BACKEND)/port_nets.odb: $(B_DIR)/port_nets.sha
-	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_CLOCK_LAST) DB_OUT=$@)
+	$(call b_stage,flow/port_nets.tcl,port_nets,DB_IN=$(B_PORT_NETS_INPUT) DB_OUT=$@)
 	@grep -h '^port_nets:' $(B_DIR)/logs/port_nets.log
 
 # the final database of revision B, its parasitics, GDS and hand-off views

@@ -9,7 +9,7 @@ C_RTL_FILES = $(shell jq -r '.files[]' revision_c/design.json)
 C_BENCH_FILES = $(shell jq -r '.bench.files[]' revision_c/design.json)
 
 .PHONY: c-src c-function-check c-bench-check c-synth c-floorplan c-place c-route c-route-checks c-gds c-views c-own-checks \
-  c-ci-flow c-release-views c-signoff
+  c-ci-flow c-release-views c-signoff c-antenna-check
 
 $(C_DIR)/src.sha: $(C_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
 	@mkdir -p $(@D)
@@ -58,7 +58,7 @@ $(C_SYNTH)/1_synth.v: $(C_DIR)/synth.sha
 C_MAKE = $(MAKE) B_DIR=$(C_DIR) B_NAME=C B_REVISION=c B_EXTRA_SETTINGS=flow/revision_c.tcl \
   B_CONFIG=$(C_CONFIG) B_SYNTH_SOURCE=$(C_SYNTH)/1_synth.v B_SRC_TARGET=c-src \
   B_RTL_FILES="$(C_RTL_FILES)" B_BENCH_FILES="$(C_BENCH_FILES)" B_ID=$(C_ID) \
-  B_CURRENT_DIR=build/signoff/hilsa_zb_c/ir B_RELEASE_VIEWS_DIR=views_3.0 B_CLOCK_TRIM=1
+  B_CURRENT_DIR=build/signoff/hilsa_zb_c/ir B_RELEASE_VIEWS_DIR=views_3.0 B_CLOCK_TRIM=1 B_MACRO_DIODES=1
 
 c-floorplan:
 	$(C_MAKE) b-floorplan
@@ -79,7 +79,13 @@ c-views:
 	$(C_MAKE) b-views
 
 c-own-checks:
-	$(C_MAKE) -k b-own-checks
+	$(C_MAKE) -k b-own-checks; status=$$?; \
+	$(MAKE) c-antenna-check || status=1; \
+	exit $$status
+
+# the strict antenna check on the GDS, with the macros' own metal and gates
+c-antenna-check:
+	$(MAKE) antenna-check ANTENNA_GDS=$(C_DIR)/backend/hilsa_zb.gds ANTENNA_DIR=$(C_DIR)/checks/antenna
 
 c-release-views:
 	$(C_MAKE) b-release-views
