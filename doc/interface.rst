@@ -324,7 +324,7 @@ Bit     Field             Meaning
 7       ``clearing``      the clear after reset or after BIST is in progress
 ======  ================  =====================================================================
 
-The first snapshot after ``rst_core_n`` shows ``clearing`` = 1 and every other field 0. A start is refused when the core's run state is 1, when the core is not idle, when no set is selected, or while BIST runs, in which case the run goes on. A start that crosses to the core in the same transfer as a ``CTRL`` write is judged with that write's ``run``, and a start written right after ``CTRL`` = 0 to a running, idle core is therefore taken. After a write that requests a start, ``bist_busy`` reads 1 and ``bist_done`` reads 0 until the first snapshot captured after the start's transfer has completed. The other BIST fields keep showing the snapshot meanwhile, so software waits for ``bist_busy`` = 0 before it reads ``bist_refused``, ``bist_fail`` and ``BIST_FAIL``. An accepted start clears ``bist_refused`` and ``BIST_FAIL``.
+The first snapshot after ``rst_core_n`` shows ``clearing`` = 1 and every other field 0. A start is refused when the core's run state is 1, when the core is not idle, when no set is selected, or while BIST runs, in which case the run goes on. A start that crosses to the core in the same transfer as a ``CTRL`` write is judged with that write's ``run``, and a start written right after ``CTRL`` = 0 to a running, idle core is therefore taken. After a write that requests a start, ``bist_busy`` reads 1 and ``bist_done`` reads 0 until the first snapshot captured after the start's transfer has completed. ``bist_refused`` reads 0, and ``bist_fail`` and ``BIST_FAIL`` keep showing the snapshot meanwhile, so software waits for ``bist_busy`` = 0 before it reads ``bist_refused``, ``bist_fail`` and ``BIST_FAIL``. An accepted start clears ``bist_refused`` and ``BIST_FAIL``.
 
 Latency
 ~~~~~~~
