@@ -14,6 +14,7 @@ source flow/timing_procs.tcl
 source flow/parasitics_procs.tcl
 source flow/clock_procs.tcl
 source flow/eco_procs.tcl
+source flow/strict_antenna.tcl
 
 set ::stage macro_diodes
 set db_in $::env(DB_IN)
@@ -29,6 +30,9 @@ set spef_fast ${spef_prefix}_fast.spef
 # counts as beside its pin
 set halo 20.0
 set beside_limit 150.0
+# the strict estimate's figure over which a gate pin is put behind a buffer, below the kit's
+# 200 by the estimate's error on the GDS (under 1.2) and a margin for the route
+set strict_limit 190.0
 
 read_db $db_in
 set ::block [ord::get_db_block]
@@ -97,14 +101,15 @@ proc diode_targets {} {
   return $targets
 }
 
-if {![llength [diode_targets]]} {
+set prescan_over [strict_report prescan [strict_scan] $strict_limit]
+if {![llength [diode_targets]] && ![llength $prescan_over]} {
   # nothing to add: the database and the extraction carry over
   write_layout $db_out $eco_dir
   foreach corner {slow typ fast} {
     file copy -force ${spef_prefix}_$corner.spef $eco_dir/after_$corner.spef
   }
   file copy -force $eco_dir/after_typ.spef $eco_dir/hilsa_zb.spef
-  puts "macro_diodes: every pin has a diode beside it, database carried over"
+  puts "macro_diodes: every pin has a diode beside it and no strict estimate passes $strict_limit, database carried over"
   exit
 }
 
@@ -259,6 +264,10 @@ step_done "diode placement"
 
 # distance from each pin to its diode
 proc diode_distances {} {
+  if {![dict size $::target_diode]} {
+    puts "macro_diodes: no diode added"
+    return
+  }
   set distances {}
   set far {}
   dict for {pin pair} $::target_diode {
@@ -282,6 +291,92 @@ diode_distances
 
 finish_reroute
 route_antennas
+
+# strict antenna estimate
+# a gate pin whose estimate passes the limit goes behind a buffer beside it, together with its
+# nearest diode, so that its net reaches no further than the buffer; the buffer's input is a
+# cell gate, which check_antennas sees in full. pins of one cell on one net share a buffer
+proc nearest_diode {iterm used} {
+  set best ""
+  set best_distance $::beside_limit
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {![is_diode $inst] || [dict exists $used [$inst getName]]} continue
+    set distance [distance [pin_center $iterm] [center $inst]]
+    if {$distance <= $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc legalize_alone {names} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+set isolated 0
+set buffers_added 0
+set strict_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  set over [strict_report "round $round" [strict_scan] $strict_limit]
+  if {![llength $over]} break
+  record_layout
+  start_reroute
+  set groups [dict create]
+  foreach entry $over {
+    set iterm [lindex $entry 1]
+    dict lappend groups "[[$iterm getNet] getName] [[$iterm getInst] getName]" $iterm
+  }
+  set used [dict create]
+  set names {}
+  dict for {key pins} $groups {
+    set net [[lindex $pins 0] getNet]
+    set loads $pins
+    set diodes {}
+    foreach iterm $pins {
+      set diode [nearest_diode $iterm $used]
+      if {$diode ne ""} {
+        dict set used [[$diode getInst] getName] 1
+        lappend diodes $diode
+        lappend loads $diode
+      }
+    }
+    set location [middle [expr {[llength $diodes] ? $diodes : $pins}]]
+    set cell [expr {[dict exists $clock_network [$net getName]] ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    while {[$::block findInst strict_buffer_$strict_buffers] ne "NULL"} {
+      incr strict_buffers
+    }
+    set name strict_buffer_$strict_buffers
+    insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] \
+      -load_pins [lmap iterm $loads {sta_pin $iterm}] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    lappend names $name
+    incr buffers_added
+    dict set ::movable $name 1
+    puts "macro_diodes: $name ($cell) before [join [lmap iterm $pins {strict_pin_name $iterm}] {, }] with [llength $diodes] diodes, on [$net getName]"
+    incr isolated [llength $pins]
+  }
+  legalize_alone $names
+  finish_reroute
+  route_antennas
+  step_done "strict round $round"
+}
+set strict_figures [strict_scan]
+set strict_over [strict_report final $strict_figures 200.0]
+set strict_worst [expr {[llength $strict_figures] ? [lindex $strict_figures 0 0] : 0.0}]
 place_fill
 
 set unrouted {}
@@ -318,4 +413,6 @@ foreach mode {func bist shift} {
 foreach mode {func bist shift} {
   puts "macro_diodes: after $mode: $after($mode), antennas $::antenna_count, drc $::drc_count"
 }
+puts [format "macro_diodes: strict antenna estimate worst %.1f, %d gate pins over 200, %d pins put behind %d buffers" \
+  $strict_worst [llength $strict_over] $isolated $buffers_added]
 puts "macro_diodes: times: [join $::step_times {, }]"

@@ -239,11 +239,11 @@ B_PORT_NETS_INPUT := $(B_BACKEND)/macro_diodes_2/final.odb
 B_DIODE_PROCS := $(DB_PROCS) $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl \
   $(B_DIR)/settings/route.tcl $(MODE_SDC)
 
-$(eval $(call b_checksums,macro_diodes,$(B_CLOCK_LAST) flow/macro_diodes.tcl $(B_DIODE_PROCS)))
+$(eval $(call b_checksums,macro_diodes,$(B_CLOCK_LAST) flow/macro_diodes.tcl flow/strict_antenna.tcl $(B_DIODE_PROCS)))
 $(B_BACKEND)/macro_diodes/final.odb: $(B_DIR)/macro_diodes.sha
 	$(call b_stage,flow/macro_diodes.tcl,macro_diodes,DB_IN=$(B_CLOCK_LAST) \
 	  SPEF_PREFIX=$(dir $(B_CLOCK_LAST))after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/macro_diodes)
-	@grep -h '^macro_diodes: \(before\|after\|pin to diode\|macro data\|[0-9]\)' $(B_DIR)/logs/macro_diodes.log
+	@grep -h '^macro_diodes: \(before\|after\|strict\|pin to diode\|macro data\|[0-9]\)' $(B_DIR)/logs/macro_diodes.log
 
 $(eval $(call b_checksums,clock_lead_4,$(B_BACKEND)/macro_diodes/final.odb flow/clock_lead.tcl $(B_DIODE_PROCS)))
 $(B_BACKEND)/clock_lead_4/final.odb: $(B_DIR)/clock_lead_4.sha
@@ -251,7 +251,7 @@ $(B_BACKEND)/clock_lead_4/final.odb: $(B_DIR)/clock_lead_4.sha
 	  SPEF_PREFIX=$(B_BACKEND)/macro_diodes/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/clock_lead_4)
 	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $(B_DIR)/logs/clock_lead_4.log
 
-$(eval $(call b_checksums,macro_diodes_2,$(B_BACKEND)/clock_lead_4/final.odb flow/macro_diodes.tcl $(B_DIODE_PROCS)))
+$(eval $(call b_checksums,macro_diodes_2,$(B_BACKEND)/clock_lead_4/final.odb flow/macro_diodes.tcl flow/strict_antenna.tcl $(B_DIODE_PROCS)))
 $(B_BACKEND)/macro_diodes_2/final.odb: $(B_DIR)/macro_diodes_2.sha
 	$(call b_stage,flow/macro_diodes.tcl,macro_diodes_2,DB_IN=$(B_BACKEND)/clock_lead_4/final.odb \
 	  SPEF_PREFIX=$(B_BACKEND)/clock_lead_4/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/macro_diodes_2)
