@@ -356,13 +356,16 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set location [middle [expr {[llength $diodes] ? $diodes : $pins}]]
     set cell [expr {[dict exists $clock_network [$net getName]] ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
-    while {[$::block findInst strict_buffer_$strict_buffers] ne "NULL"} {
-      incr strict_buffers
-    }
-    set name strict_buffer_$strict_buffers
-    insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] \
+    # the resizer makes the given name unique with a suffix of its own, so the name that
+    # counts is the one that it returns
+    set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] \
       -load_pins [lmap iterm $loads {sta_pin $iterm}] -location $location \
-      -buffer_name $name -net_name ${name}_net
+      -buffer_name strict_buffer_$strict_buffers -net_name strict_buffer_${strict_buffers}_net]
+    incr strict_buffers
+    set name [get_full_name $buffer]
+    if {[$::block findInst $name] eq "NULL"} {
+      error "$::stage: the buffer $name is not in the database"
+    }
     lappend names $name
     incr buffers_added
     dict set ::movable $name 1
