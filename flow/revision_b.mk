@@ -235,7 +235,7 @@ endif
 # 0.04 ns, and the diode stage again for any pin that the round's hold repair left bare
 B_PORT_NETS_INPUT := $(B_CLOCK_LAST)
 ifneq ($(B_MACRO_DIODES),)
-B_PORT_NETS_INPUT := $(B_BACKEND)/macro_diodes_2/final.odb
+B_PORT_NETS_INPUT := $(B_BACKEND)/macro_diodes_4/final.odb
 B_DIODE_PROCS := $(DB_PROCS) $(TIMING_PROCS) flow/clock_procs.tcl flow/eco_procs.tcl flow/parasitics_procs.tcl flow/kit.tcl \
   $(B_DIR)/settings/route.tcl $(MODE_SDC)
 
@@ -255,7 +255,27 @@ $(eval $(call b_checksums,macro_diodes_2,$(B_BACKEND)/clock_lead_4/final.odb flo
 $(B_BACKEND)/macro_diodes_2/final.odb: $(B_DIR)/macro_diodes_2.sha
 	$(call b_stage,flow/macro_diodes.tcl,macro_diodes_2,DB_IN=$(B_BACKEND)/clock_lead_4/final.odb \
 	  SPEF_PREFIX=$(B_BACKEND)/clock_lead_4/after DB_OUT=$@ ECO_DIR=$(B_BACKEND)/macro_diodes_2)
-	@grep -h '^macro_diodes: \(before\|after\|every pin\|pin to diode\|macro data\|[0-9]\)' $(B_DIR)/logs/macro_diodes_2.log
+	@grep -h '^macro_diodes: \(before\|after\|strict\|every pin\|pin to diode\|macro data\|[0-9]\)' $(B_DIR)/logs/macro_diodes_2.log
+
+# the fourth round moved one port group out of the lead window (its estimate missed the
+# extraction of a rerouted macro clock net by 0.13 ns), and the fifth left two groups up to
+# 0.015 ns outside it, so the fifth and sixth rounds each run with the diode stage after them
+# (round, database in, diode stage out)
+define b_lead_diode_round
+$$(eval $$(call b_checksums,clock_lead_$(1),$$(B_BACKEND)/$(2)/final.odb flow/clock_lead.tcl $$(B_DIODE_PROCS)))
+$$(B_BACKEND)/clock_lead_$(1)/final.odb: $$(B_DIR)/clock_lead_$(1).sha
+	$$(call b_stage,flow/clock_lead.tcl,clock_lead_$(1),ROUND=$(1) DB_IN=$$(B_BACKEND)/$(2)/final.odb \
+	  SPEF_PREFIX=$$(B_BACKEND)/$(2)/after DB_OUT=$$@ ECO_DIR=$$(B_BACKEND)/clock_lead_$(1))
+	@grep -h '^clock_lead: \(before\|after\|u_\|[0-9]\)' $$(B_DIR)/logs/clock_lead_$(1).log
+
+$$(eval $$(call b_checksums,$(3),$$(B_BACKEND)/clock_lead_$(1)/final.odb flow/macro_diodes.tcl flow/strict_antenna.tcl $$(B_DIODE_PROCS)))
+$$(B_BACKEND)/$(3)/final.odb: $$(B_DIR)/$(3).sha
+	$$(call b_stage,flow/macro_diodes.tcl,$(3),DB_IN=$$(B_BACKEND)/clock_lead_$(1)/final.odb \
+	  SPEF_PREFIX=$$(B_BACKEND)/clock_lead_$(1)/after DB_OUT=$$@ ECO_DIR=$$(B_BACKEND)/$(3))
+	@grep -h '^macro_diodes: \(before\|after\|strict\|every pin\|pin to diode\|macro data\|[0-9]\)' $$(B_DIR)/logs/$(3).log
+endef
+$(eval $(call b_lead_diode_round,5,macro_diodes_2,macro_diodes_3))
+$(eval $(call b_lead_diode_round,6,macro_diodes_3,macro_diodes_4))
 endif
 
 # each port's net takes the port's name, so that the netlist written from the database is right
