@@ -334,7 +334,7 @@ Static drops of the levels add, so the chip must share its own IR limit between 
 Antennas
 --------
 
-The abstract LEF carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL`` statement. A chip-level antenna check therefore sees every block pin as a bare wire end, and the chip must account for the gate and diffusion inside the block itself. The sign-off antenna check on the whole block found no net over the kit's rules, which covers the routes inside the block up to each pin.
+The abstract LEF carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL`` statement. A chip-level antenna check therefore sees every block pin as a bare wire end, and the chip must account for the gate and diffusion inside the block itself. The sign-off antenna check on the whole block found no net over the kit's rules, which covers the routes inside the block up to each pin. Neither that check nor the kit's deck counts the metal and gates inside the SRAM macros. Revision C's flow puts an ``sg13g2_antennanp`` beside every SRAM input pin and every cell input that an SRAM output drives, and a buffer before any SRAM pin whose route would still join a diode only through a higher metal. ``make c-antenna-check`` runs a stricter copy of the kit's deck, which counts the macros' own metal and gates and a diffusion only from the metal that joins it, on the whole GDS; on the GDS of views_3.0 it finds no marker (runs/revision_c_antenna.rst).
 
 Inside the block each port net ends at the cells below. The areas come from the kit's LEF for those cells.
 
