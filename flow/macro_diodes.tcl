@@ -37,6 +37,7 @@ set strict_limit 190.0
 read_db $db_in
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
+set ::clock_tree_built 1
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 record_layout
 step_done "load"

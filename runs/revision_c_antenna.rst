@@ -44,7 +44,7 @@ Strict estimate
 Diode stage
 -----------
 
-``flow/macro_diodes.tcl`` runs on revision C's database after the third lead round and its extraction (``make c-gds``). It repairs hold in every mode to 0.04 ns first, so that no hold buffer comes between a macro pin and its diode. A macro pin's diode then starts just past the 20 um halo, outward from the edge that holds the pin, and a gate's diode on the gate. The data drivers of macro pins whose slew at slow passes 85% of the macros' 0.5952 ns limit on the estimates are sized up (``sg13g2_buf`` and ``sg13g2_inv`` to the next of 4, 8 and 16). The diodes and the sized drivers are legalized alone and without padding, with every other cell locked. Their nets are routed again and ``check_antennas`` and ``repair_antennas`` run as in every earlier stage.
+``flow/macro_diodes.tcl`` runs on revision C's database after the third lead round and its extraction (``make c-gds``). It repairs hold in every mode to 0.04 ns first, on propagated clocks, so that no hold buffer comes between a macro pin and its diode. A macro pin's diode then starts just past the 20 um halo, outward from the edge that holds the pin, and a gate's diode on the gate. The data drivers of macro pins whose slew at slow passes 85% of the macros' 0.5952 ns limit on the estimates are sized up (``sg13g2_buf`` and ``sg13g2_inv`` to the next of 4, 8 and 16). The diodes and the sized drivers are legalized alone and without padding, with every other cell locked. Their nets are routed again and ``check_antennas`` and ``repair_antennas`` run as in every earlier stage.
 
 The strict estimate then runs on the routed nets. A gate pin over 190 (the limit less the estimate's error and a margin for the route) goes behind an ``sg13g2_buf_2`` (``sg13g2_buf_4`` on a clock net) beside its diode, which moves to the buffer's output net with it, so that the pin's net ends at the buffer; the buffer's input is a cell gate, which ``check_antennas`` sees in full. The new nets are routed and the estimate runs again, in up to two rounds. Fill goes back and each corner is extracted. The stage stops with an error when a diode stands more than 150 um from its pin, leaves its pin's net, or when a net is left without a wire; a pin still over 200 after the rounds is printed and counted.
 
@@ -90,7 +90,7 @@ Final layout
 
 ``make c-gds`` on 8 threads (commit 499a20c) built revision C's final database with the diode stage, from the database after the third lead round:
 
-* Diode stage: 3,860 diodes added (of 3,872 pins, 12 had a diode of the router's beside them: 3,412 macro inputs and 448 cell inputs on macro outputs), 29.8 um from their pins on average and 72.8 um at most. The estimates read up to 0.910 ns at a macro data pin and 58 nets over 0.506 ns; 52 drivers were sized up and six had no larger size. The strict estimate read 220.0 at worst before the diodes (the four clock pins of ``clk_macro_8_net``) and 206.3 after them, on ``A_BIST_ADDR[4]`` of ``u_buf1.u_color0.u_macro``, which went behind one buffer; it then read 164.3 at worst. After extraction: setup +0.481 ns at slow, hold +0.039 ns at fast (func), +0.071 ns (bist), no slew, capacitance or fanout miss, no antenna and no router violation, macro leads 0.206 to 0.339 ns at slow. The stage took 1,771 s, of which detailed routing 439 s and 323 s and one antenna round 380 s; each lead round about 1,250 s.
+* Diode stage: 3,860 diodes added (of 3,872 pins, 12 had a diode of the router's beside them: 3,412 macro inputs and 448 cell inputs on macro outputs), 29.8 um from their pins on average and 72.8 um at most. The estimates read up to 0.910 ns at a macro data pin and 58 nets over 0.506 ns; 52 drivers were sized up and six had no larger size. The strict estimate read 220.0 at worst before the diodes (the four clock pins of ``clk_macro_8_net``) and 206.3 after them, on ``A_BIST_ADDR[4]`` of ``u_buf1.u_color0.u_macro``, which went behind one buffer; it then read 164.3 at worst. After extraction, read with ideal clocks (section Clocks in the diode stage): setup +0.481 ns at slow, hold +0.039 ns at fast (func), +0.071 ns (bist), no slew, capacitance or fanout miss, no antenna and no router violation, macro leads 0.206 to 0.339 ns at slow. The stage took 1,771 s, of which detailed routing 439 s and 323 s and one antenna round 380 s; each lead round about 1,250 s.
 * Fourth lead round: 22 cells swapped; setup +0.305 ns at slow, hold +0.041 ns at fast, but ``u_buf1.u_depth_b_gate`` fell to leads of 0.144 to 0.208 ns, where the round's estimate had given 0.277 to 0.323 ns, after ``clk_macro_9`` was swapped to ``sg13g2_buf_16`` and its net routed again.
 * Fifth and sixth lead rounds: 14 and 10 cells swapped. After the fifth the leads were 0.235 to 0.352 ns, with ``u_buf1.u_depth_b_gate`` (0.235 to 0.287 ns) and ``u_buf0.u_depth_b_gate`` (0.245 to 0.352 ns) outside the window, and after the sixth 0.236 to 0.355 ns, with ``u_buf0.u_depth_b_gate`` alone outside (0.236 to 0.355 ns). Before the diode stage that group's leads were 0.261 to 0.335 ns; after it, 0.232 to 0.333 ns. Its pins now spread over 0.119 ns against a window of 0.10 ns, and the rounds swap only cells that the group's macro pins share. After the sixth round: setup +0.311 ns at slow, hold +0.041 ns at fast in every mode, no slew, capacitance or fanout miss, no antenna and no router violation.
 * The diode stage after each of these rounds found every pin with a diode beside it and the strict estimate at 164.3, and carried the database over.
@@ -99,7 +99,95 @@ The strict check on the GDS (``make antenna-check``, 4 threads) found no marker 
 
 views_3.0 and runs/revision_c_routed.png were written again from this final database (``make c-views``, ``make c-release-views``, ``make runs/revision_c_routed.png``): the Liberty views and the listed digests of the GDS, netlist and parasitics changed, and the SDC and LEF are unchanged.
 
+Clocks in the diode stage
+-------------------------
+
+The diode stage of commit 499a20c never set the propagated clocks that every other stage after the tree sets, so its timer ran with ideal clocks. Its hold repair, the timing that it printed and the setup and hold figures quoted for it above therefore leave the clock tree out. The lead rounds after it set propagated clocks and repair hold, so the figures after the sixth round are propagated ones. The stage was run twice on revision C's routed database (``build/c/backend/routed.odb`` and its extraction, copied out of the build, 4 threads): once as at 499a20c, and once with propagated clocks as the stage now sets them. Figures are worst slacks in ns at slow / fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - func setup
+     - func hold
+     - bist hold
+     - shift hold
+   * - routed database, ideal clocks (the stage at 499a20c, before)
+     - +0.466 / +2.941
+     - -0.101 / -0.040
+     - -0.449 / -0.192
+     - +0.433 / +0.123
+   * - routed database, propagated clocks (the stage now, before)
+     - +0.331 / +2.746
+     - +0.044 / +0.023
+     - -0.156 / -0.071
+     - +0.041 / -0.012
+   * - output of the stage at 499a20c, ideal clocks (its own report)
+     - +0.472 / +2.941
+     - +0.107 / +0.041
+     - +0.171 / +0.063
+     - +0.433 / +0.123
+   * - the same output, propagated clocks
+     - +0.390 / +2.747
+     - +0.176 / +0.035
+     - +0.196 / +0.074
+     - +0.042 / -0.012
+   * - output of the stage now, propagated clocks (its own report)
+     - +0.338 / +2.747
+     - +0.015 / +0.002
+     - +0.198 / +0.071
+     - +0.198 / +0.075
+
+With ideal clocks the stage mended hold where the tree did not need it and left the shift mode's miss of -0.012 ns at fast, and besides its 3,866 diodes it added 218 cells, where the stage now adds 14, and routed 3,549 nets again against 3,149. Its own report of hold before its repair, such as the -0.101 ns at slow above, is an ideal-clock reading. With propagated clocks, the diodes and the sized drivers leave func hold at +0.002 ns at fast, under the goal of +0.03 ns. The lead round that follows repairs hold to 0.04 ns in every mode when it swaps a cell, and a round without a swap carries the figure over, so that the sign-off run judges it.
+
+Lead spread trials
+------------------
+
+The same trials show why a diode stage moves the macro clock leads. A row's macro clock net runs about 1,490 um from the buffer beside the middle macro to the two outer ones. The first route laid those rows on Metal5, and the diode stage, which routes each net with a new diode again from scratch, laid them on Metal3 in part or in whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - net
+     - routed database
+     - after the diode stage
+     - spread before (ns)
+     - spread after (ns)
+   * - ``u_buf0.u_depth_a_gate``
+     - ``clk_macro_3_net``
+     - Metal5 1,489 um
+     - Metal5 747 um, Metal3 757 um
+     - 0.064
+     - 0.088
+   * - ``u_buf0.u_depth_b_gate``
+     - ``clk_macro_4_net``
+     - Metal5 1,487 um
+     - Metal3 1,520 um
+     - 0.083
+     - 0.059
+   * - ``u_buf1.u_depth_a_gate``
+     - ``clk_macro_8_net``
+     - Metal5 1,494 um
+     - Metal3 997 um, Metal5 527 um
+     - 0.058
+     - 0.096
+   * - ``u_buf1.u_depth_b_gate``
+     - ``clk_macro_9_net``
+     - Metal5 1,474 um
+     - Metal3 777 um, Metal5 744 um
+     - 0.050
+     - 0.049
+
+Three ways of keeping a row's spread were tried on these databases, and none served:
+
+* Routing the clocks on Metal4 and Metal5 alone, with the macro clock nets also marked as clock nets: every route and lead came out as without it. The tree stage builds these nets itself, as signal nets, and the incremental global route did not apply the clock layers to them even once they were marked.
+* A buffer in series before the middle macro's two clock pins, in the size that gave the smallest spread on the estimates (``sg13g2_buf_8``): the estimates of the rerouted row read its leads 0.1 to 0.2 ns high, and after extraction the two groups spread over 0.165 and 0.156 ns, wider than before.
+* A buffer of its own for the middle macro, fed from the row driver's input beside it: the estimates put the middle macro a further 0.09 to 0.20 ns ahead in every size from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, since the row driver's delay under the whole row's load is what the middle macro shares with the outer ones. The trial was stopped before routing.
+
+The miss of the lead window on ``u_buf0.u_depth_b_gate`` therefore stays open.
+
 Not run
 -------
 
-The final database with the diodes has had no sign-off run, and ``make c-own-checks`` has not run on it besides the strict antenna check; the recorded sign-off run, the own checks and the figures of the README are those of the database before the diodes (commit 95f14a9). The plan's lead window is missed on one port group, as above. The strict estimate leaves out vias and via enclosures, so it is not a substitute for the check of the GDS.
+The flow with the diode stage on propagated clocks has not been run to a final database. The build folder of the layout above did not carry over to the machine of the trials, and on that machine ``make c-gds`` from synthesis took 524 s for global placement and 2,489 s for routing, about as before, so the chain up to the diode stage takes about 5.5 hours. No final database with the diodes has had a sign-off run, and ``make c-own-checks`` has run on none besides the strict antenna check; the recorded sign-off run, the own checks and the figures of the README are those of the database before the diodes (commit 95f14a9). The plan's lead window is missed on one port group, as above. The strict estimate leaves out vias and via enclosures, so it is not a substitute for the check of the GDS.

@@ -399,3 +399,23 @@ without the macros.
      - DRC 3 of 3 items
      - 969,432
      - revision_c_flow.rst, revision_c_signoff.rst
+   * - the same with the diode stage after the third lead round and lead rounds 4 to 6, each followed by the diode stage (commit 499a20c), 8 threads, ``make c-gds``
+     - the same
+     - final database, GDS and views; strict antenna check passed (no marker); no sign-off run; lead window missed on ``u_buf0.u_depth_b_gate`` (0.236 to 0.355 ns)
+     - +0.311 (extracted)
+     - not read
+     - +0.041 at fast
+     - 0
+     - router 0; sign-off DRC not run
+     - not measured
+     - revision_c_antenna.rst
+   * - diode stage trials on that layout's routed database, 4 threads: as at 499a20c (ideal clocks), with propagated clocks, and three ways of keeping a macro clock row's spread
+     - the same
+     - diode stage; the propagated version leaves func hold at +0.002 ns at fast, and no trial kept the rows' spread
+     - +0.338 (extracted, propagated version)
+     - not read
+     - +0.002 at fast (propagated version)
+     - 0
+     - router 0
+     - not measured
+     - revision_c_antenna.rst
