@@ -119,7 +119,7 @@ Clock          Edge   Slow (ns)           Typical (ns)        Fast (ns)
 ``hclk``       fall   1.081 to 1.403      0.700 to 0.912      0.478 to 0.623
 =============  =====  ==================  ==================  ==================
 
-The clock-tree check of ``make c-own-checks`` counts every ``clk_core`` sink and applies the 5% derate, and gives 2.910 ns at slow against the 3.0 ns limit.
+The clock-tree check of ``make c-own-checks`` counts every ``clk_core`` sink and applies the 5% derate. On the final database of commit 95f14a9 it gave 2.910 ns at slow against the 3.0 ns limit. It has not been run on the database that views_3.0 was written from.
 
 Port budgets
 ------------
@@ -334,7 +334,7 @@ Static drops of the levels add, so the chip must share its own IR limit between 
 Antennas
 --------
 
-The abstract LEF carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL`` statement. A chip-level antenna check therefore sees every block pin as a bare wire end, and the chip must account for the gate and diffusion inside the block itself. The sign-off antenna check on the whole block found no net over the kit's rules, which covers the routes inside the block up to each pin. Neither that check nor the kit's deck counts the metal and gates inside the SRAM macros. Revision C's flow puts an ``sg13g2_antennanp`` beside every SRAM input pin and every cell input that an SRAM output drives, and a buffer before any SRAM pin whose route would still join a diode only through a higher metal. ``make c-antenna-check`` runs a stricter copy of the kit's deck, which counts the macros' own metal and gates and a diffusion only from the metal that joins it, on the whole GDS; on the GDS of views_3.0 it finds no marker (runs/revision_c_antenna.rst).
+The abstract LEF carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL`` statement. A chip-level antenna check therefore sees every block pin as a bare wire end, and the chip must account for the gate and diffusion inside the block itself. The sign-off antenna check covers the routes inside the block up to each pin. It found no net over the kit's rules on the final database of commit 95f14a9, and it has not been run on the database that views_3.0 was written from. Neither that check nor the kit's deck counts the metal and gates inside the SRAM macros. Revision C's flow puts an ``sg13g2_antennanp`` beside every SRAM input pin and every cell input that an SRAM output drives, and a buffer before any SRAM pin whose route would still join a diode only through a higher metal. ``make c-antenna-check`` runs a stricter copy of the kit's deck, which counts the macros' own metal and gates and a diffusion only from the metal that joins it, on the whole GDS; on the GDS of views_3.0 it finds no marker (runs/revision_c_antenna.rst).
 
 Inside the block each port net ends at the cells below. The areas come from the kit's LEF for those cells.
 
@@ -499,4 +499,4 @@ The chip must provide:
 Release 3.0
 -----------
 
-Its views are under views_3.0/, written from revision C's final database one corner a session (``make c-views``, ``make c-release-views``). Revision C is a new all-layer layout on the same outline, pins and macro placement, so the LEF abstract keeps every pin where it was, and the Liberty views carry this layout's port timing and clock latency, given in the tables above. The netlist, GDS and SPEF are listed in views_3.0/listed_views.txt with their size and checksum. The chip integration of release 2.1 carries over with the figures above, and the reset behaviour is that of the interface manual's Resets section.
+Its views are under views_3.0/, written one corner a session (``make c-views``, ``make c-release-views``) from the final database of revision C's flow at commit 499a20c, which has had no sign-off run. Revision C is a new all-layer layout on the same outline, pins and macro placement, so the LEF abstract keeps every pin where it was, and the Liberty views carry this layout's port timing and clock latency, given in the tables above. The netlist, GDS and SPEF are listed in views_3.0/listed_views.txt with their size and checksum. The chip integration of release 2.1 carries over with the figures above, and the reset behaviour is that of the interface manual's Resets section.

@@ -481,7 +481,7 @@ Revision C (release 3.0)
 
 Release 3.0 corrects the crossings' behaviour in reset and the end of BIST, as described under :ref:`plan-resets`, Clocks and clock gating, and BIST, and ``ID`` reads 0x485A0103. The source is the released RTL and testbench with the patches of ``eco/``, ``eco/blank/`` and ``revision_c/`` applied to a copy, so the line blank is now ordinary logic.
 
-The corrections change the enables of two clock gates, the reset values of the configuration handshake on the core side and the reset of four ``hclk`` flops, and add a synchronizer on ``hclk`` with a flop that marks the edge where it first shows the core reset. A metal change would need flops with an asynchronous set, which the spare clusters do not hold, and new sinks on the ungated ``hclk`` tree, so release 3.0 is a new all-layer run instead. Revision C is revision B's stage scripts and settings (:ref:`plan-revision-b`) run on the new netlist, with the same outline, pins, macro placement, channels and power grid, so the abstract's pins stay where they are. Two settings are its own. After each setup repair, at the tree and at global route, chains of four or more single-load rebuffer cells are taken out and the repair runs again without buffering, because the repair strung up to 35 such cells on the side branch of a gate enable net and then could not mend that branch. Before the repair after the tree, a clock gate whose enable driver stands more than 200 um away gets an ``sg13g2_buf_8`` beside that driver, because the gates are placed at the centroid of their sinks and the library's complex cells have one weak size. After the second macro clock lead round a clock trim stage and a third lead round run on revision C alone. The trim stage takes out the first pad above each leaf whose latest flop is past the balance window, where every flop below that pad stays inside it, takes out the buffer of a macro clock path whose lead is short that brings the group furthest into the lead window, and sizes up a repeater whose flop clock pins see more than 0.19 ns at slow, about 0.14 ns at typical. The balance rounds pad on estimates, and on this netlist they left the flops 0.03 ns past the 0.3 ns budget and one leaf's flops over the 150 ps clock-pin limit at typical. After the third lead round every SRAM input pin and every cell input that an SRAM output drives takes an ``sg13g2_antennanp`` beside it, and the data drivers that the diodes slow past 85% of the macros' slew limit are sized up. An SRAM pin's own wire inside the macro counts towards the antenna ratio of the route outside it, and the router's check sees neither that wire nor the gate, so a route that climbs above the pin and comes back down can break the rule in the GDS. A strict estimate on the routed nets, with the SRAMs' own metal from their LEFs and a diode or driver counted only from the metal level that joins it, then puts any gate pin over 190 behind a buffer beside it, together with its diode, and the nets are routed again. The diodes and their new routes move the macro clock leads, by up to 0.06 ns on the layout of the mended source, so three more lead rounds follow, each with the diode stage after it for any pin that the round's hold repair left without a diode or whose estimate the round's routes raised. After them one port group, ``u_buf0.u_depth_b_gate``, stays outside the lead window at 0.236 to 0.355 ns: the diodes on its long macro clock nets spread its pins over 0.119 ns, more than the window's 0.10 ns, and the rounds swap cells on paths that the group's macro pins share, which cannot narrow that spread (runs/revision_c_antenna.rst). Its spares are placed afresh and all are free. The sign-off configuration is ``signoff/hilsa_zb_c.toml``, on the same limits, the build folder is ``build/c`` and the views go to ``views_3.0/``.
+The corrections change the enables of two clock gates, the reset values of the configuration handshake on the core side and the reset of four ``hclk`` flops, and add a synchronizer on ``hclk`` with a flop that marks the edge where it first shows the core reset. A metal change would need flops with an asynchronous set, which the spare clusters do not hold, and new sinks on the ungated ``hclk`` tree, so release 3.0 is a new all-layer run instead. Revision C is revision B's stage scripts and settings (:ref:`plan-revision-b`) run on the new netlist, with the same outline, pins, macro placement, channels and power grid, so the abstract's pins stay where they are. Two settings are its own. After each setup repair, at the tree and at global route, chains of four or more single-load rebuffer cells are taken out and the repair runs again without buffering, because the repair strung up to 35 such cells on the side branch of a gate enable net and then could not mend that branch. Before the repair after the tree, a clock gate whose enable driver stands more than 200 um away gets an ``sg13g2_buf_8`` beside that driver, because the gates are placed at the centroid of their sinks and the library's complex cells have one weak size. After the second macro clock lead round a clock trim stage and a third lead round run on revision C alone. The trim stage takes out the first pad above each leaf whose latest flop is past the balance window, where every flop below that pad stays inside it, takes out the buffer of a macro clock path whose lead is short that brings the group furthest into the lead window, and sizes up a repeater whose flop clock pins see more than 0.19 ns at slow, about 0.14 ns at typical. The balance rounds pad on estimates, and on this netlist they left the flops 0.03 ns past the 0.3 ns budget and one leaf's flops over the 150 ps clock-pin limit at typical. After the third lead round, and after hold is repaired on propagated clocks, every SRAM input pin and every cell input that an SRAM output drives takes an ``sg13g2_antennanp`` beside it, and the data drivers that the diodes slow past 85% of the macros' slew limit are sized up. An SRAM pin's own wire inside the macro counts towards the antenna ratio of the route outside it, and the router's check sees neither that wire nor the gate, so a route that climbs above the pin and comes back down can break the rule in the GDS. A strict estimate on the routed nets, with the SRAMs' own metal from their LEFs and a diode or driver counted only from the metal level that joins it, then puts any gate pin over 190 behind a buffer beside it, together with its diode, and the nets are routed again. The diodes and their new routes move the macro clock leads, by up to 0.06 ns on the layout of the mended source, so three more lead rounds follow, each with the diode stage after it for any pin that the round's hold repair left without a diode or whose estimate the round's routes raised. On the layout of commit 499a20c one port group, ``u_buf0.u_depth_b_gate``, stayed outside the lead window at 0.236 to 0.355 ns, its pins spread over 0.119 ns, more than the window's 0.10 ns. The diode stage routes each macro clock row again from scratch, which moves a row from Metal5 to Metal3 in part or whole and so changes the spread of its macros' leads, and the rounds swap cells on paths that the group's macro pins share, which cannot narrow that spread (runs/revision_c_antenna.rst). Its spares are placed afresh and all are free. The sign-off configuration is ``signoff/hilsa_zb_c.toml``, on the same limits, the build folder is ``build/c`` and the views go to ``views_3.0/``.
 
 The scripts and patches of releases 1.0 to 2.1 stay in the tree. ``make signoff`` and CI build revision C only, and each earlier release is rebuilt in a clean checkout of its own commit.
 

@@ -21,7 +21,7 @@ At the head of main, `make signoff` and CI build revision C alone. The scripts a
 
 ## Targets and figures
 
-The figures are those of revision C's layout of the mended source (commit 95f14a9, `make c-gds` on 8 threads): its recorded sign-off run (runs/revision_c_signoff.rst) and `make c-own-checks` on the same database, run beside it. That database has no diodes at the SRAM pins, and its GDS breaks the antenna rule on the four clock pins of one SRAM clock net once the macros' own metal and gates are counted. The flow at the head of main adds the diodes, a strict antenna estimate with a buffer before any pin that stays over, and three more lead rounds (runs/revision_c_antenna.rst); its final database passes the strict antenna check, misses the plan's lead window on one port group, and has had no sign-off run and no other own check yet. Release 2.1's figures are in runs/release_2.1.rst and runs/blank_signoff.rst.
+The figures are those of revision C's layout of the mended source at commit 95f14a9 (`make c-gds` on 8 threads), the last layout that was finished and signed off: its recorded sign-off run (runs/revision_c_signoff.rst) and `make c-own-checks` on the same database, run beside it. That database has no diodes at the SRAM pins, and its GDS breaks the kit's antenna rule on the four clock pins of `clk_macro_8_net` (219.60 to 220.27 against 200) once the macros' own metal and gates are counted. The flow at the head of main adds the diodes (runs/revision_c_antenna.rst). The final database of its first version (commit 499a20c) passes the strict antenna check and misses the plan's lead window on one port group. The head's version, whose diode stage now times with propagated clocks, has not been built to a final database, and neither has had a sign-off run. Release 2.1's figures are in runs/release_2.1.rst and runs/blank_signoff.rst.
 
 | target | specification | release 3.0 (revision C) |
 |---|---|---|
@@ -31,7 +31,7 @@ The figures are those of revision C's layout of the mended source (commit 95f14a
 | insertion delay | at most 3.0 ns | 2.910 / 1.854 / 1.253 ns at slow / typical / fast |
 | skew | at most 0.6 ns | 0.518 / 0.355 / 0.263 ns at slow / typical / fast |
 | flop spread | 0.3 ns budget | 0.291 ns at slow |
-| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window at slow (0.261 to 0.344 ns); positive at typical and fast |
+| macro clock lead | 0.3 ns within 0.05 at slow, positive at typical and fast | 44 of 44 pins in the window at slow (0.261 to 0.344 ns); positive at typical and fast. Flow of 499a20c: `u_buf0.u_depth_b_gate` at 0.236 to 0.355 ns, outside the window (signoff/pending, `c_macro_lead`) |
 | clock-pin slew | 150 ps at typical | pass (sign-off clocks, 24 of 24 items) |
 | electrical | Liberty and SDC limits, a buffer at each port | pass, 28 of 28 items |
 | clock gating | at least 95% of flops behind gates | 99.68% (8,178 of 8,204, 70 spare flops apart) |
@@ -40,7 +40,7 @@ The figures are those of revision C's layout of the mended source (commit 95f14a
 | partial-load power | at most 55% of full load | 30.96% (18.752 of 60.573 mW) |
 | IR drop | 1.6% per rail at full load | 0.265% VDD, 0.248% VSS |
 | current density | the technology LEF's DC limits | 19.2% of the limit at worst (Metal1) |
-| antennas with the SRAMs' own metal | the kit's ratios, counting a diffusion only from the metal that joins it | database of commit 95f14a9: four SRAM clock pins of `clk_macro_8_net` at 219.60 to 220.27 against 200; head's flow (499a20c): no marker, strict estimate 164.3 at worst (`make c-antenna-check`, runs/revision_c_antenna.rst) |
+| antennas with the SRAMs' own metal | the kit's ratios, counting a diffusion only from the metal that joins it | database of commit 95f14a9: four SRAM clock pins of `clk_macro_8_net` at 219.60 to 220.27 against 200; flow of 499a20c: no marker, strict estimate 164.3 at worst (`make c-antenna-check`, runs/revision_c_antenna.rst) |
 | scan shift, four-state, memory BIST, views | pass on the final netlist | pass (chains of 981, 981, 980, 981, 981, 980, 981, 980 and 359 flops; BIST 89.7 us with `ID` 0x485A0103; each Liberty view checked against flat timing) |
 | spares | about 2% of logic cells, every cell within about 200 um | 630 cells in 70 clusters, all free |
 | sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 passed, recorded (`signoff/hilsa_zb_c.toml`) |
@@ -99,7 +99,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 * Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). The source keeps a BIST start written in the first `hclk` cycles after `rst_core_n` rises, which the core refuses, where the first source of release 3.0 dropped it; the test `bist_after_reset` fails on that source and passes on the mended one. Its layout takes rebuffer chains out after each setup repair, buffers distant gate enable drivers, and adds a clock trim stage and a third macro clock lead round after revision B's two (doc/plan.rst, section Revision C). The recorded sign-off run on its final database ended SIGNOFF PASS, 30 passed (runs/revision_c_signoff.rst), and every own check passes on it. Release 3.0 is not yet released: the clean-checkout `make signoff` and the `--release` run are still to be made.
 * The first layout of release 3.0 (commit 1dd366b, the source before its last mend) and its recorded sign-off run are kept in runs/revision_c_flow.rst and runs/revision_c_signoff.rst. The layout of the mended source without the trim stage failed the sign-off clock-pin slew at typical on four pins and the own clock-tree check on the flop spread and 14 macro clock pins; its sign-off run was stopped during DRC (runs/revision_c_flow.rst).
-* Revision C's final database at commit 95f14a9, which the recorded sign-off run passed, breaks the kit's antenna ratio on the four clock pins of `clk_macro_8_net` (219.60 to 220.27 against 200) when the metal and gates inside the SRAMs are counted, which neither the sign-off antenna step nor the kit's deck does. The flow now puts a diode beside every SRAM input pin and every cell input that an SRAM output drives, sizes up the data drivers that the diodes slow, puts any pin whose strict estimate stays over 190 behind a buffer, runs three more lead rounds, and checks the GDS with a stricter copy of the kit's deck (`make c-antenna-check`). Its final database passes that check, with setup +0.311 ns at slow and hold +0.041 ns at fast on the flow's timer, but the port group `u_buf0.u_depth_b_gate` has leads of 0.236 to 0.355 ns against the plan's window of 0.25 to 0.35 ns (runs/revision_c_antenna.rst). That database, its views and picture have had no sign-off run and no other own check; release 3.0 stays unreleased.
+* Revision C's final database at commit 95f14a9, which the recorded sign-off run passed, breaks the kit's antenna ratio on the four clock pins of `clk_macro_8_net` (219.60 to 220.27 against 200) when the metal and gates inside the SRAMs are counted, which neither the sign-off antenna step nor the kit's deck does. The flow now puts a diode beside every SRAM input pin and every cell input that an SRAM output drives, sizes up the data drivers that the diodes slow, puts any pin whose strict estimate stays over 190 behind a buffer, runs three more lead rounds, and checks the GDS with a stricter copy of the kit's deck (`make c-antenna-check`). The final database of that flow at commit 499a20c passes the check, with setup +0.311 ns at slow and hold +0.041 ns at fast on the flow's timer, but the port group `u_buf0.u_depth_b_gate` has leads of 0.236 to 0.355 ns against the plan's window of 0.25 to 0.35 ns. Its diode stage timed with ideal clocks, so it repaired hold where the tree did not need it; the stage now sets propagated clocks. Trials on the routed database show that the diode stage's new routes move a row's macro clock net from Metal5 to Metal3, which changes the spread of that row's leads, and neither the router's clock layers nor a buffer before the middle macro kept the spread (runs/revision_c_antenna.rst). The head's flow has not been run to a final database, and no database with the diodes has had a sign-off run or any own check but the strict antenna check; views_3.0 and the layout picture are of the database of 499a20c. Release 3.0 stays unreleased.
 * Revision C misses the clock-tree stage bars and the tail of the wire estimates on its routed database before its later stages, as revision B did (signoff/pending, `c_clock_tree`, `c_tail_check`), and revision B's rows `b_clock_tree` and `b_tail_check` stand for release 2.0's layout.
 * The new tests of release 3.0 are zero-delay RTL simulations, which show the held-word fault only at some reset phases and the idle clock check only through an assertion (runs/revision_c_source.rst).
 * Release 2.1 (commit e649522) is signed off by its clean-checkout run (runs/release_2.1.rst), and release 2.0 (commit 69b84da) by its own (runs/release_2.0.rst).
