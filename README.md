@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 1,527 s on this machine (commit 3f54a98).
+It runs `signoff run signoff/hilsa_zb_c.toml --only lock,design,bench,coverage,mutants` on release 3.0's patched copy (`make c-function-check`), and revision C's synthesis and flow through placement with spares, its constraint, floorplan and spare checks and `signoff run signoff/hilsa_zb_c.toml --early` (`make c-ci-flow`). A CI trial of `.ci/run` in a clean clone with an empty HOME ended with exit status 0 in 1,561 s on this machine (commit e3df12d).
 
 | target | what it builds |
 |---|---|
