@@ -409,7 +409,7 @@ without the macros.
      - router 0; sign-off DRC not run
      - not measured
      - revision_c_antenna.rst
-   * - diode stage trials on that layout's routed database, 4 threads: as at 499a20c (ideal clocks), with propagated clocks, and three ways of keeping a macro clock row's spread
+   * - diode stage trials on that layout's routed database, 4 threads: as at 499a20c (ideal clocks), with propagated clocks, and four ways of keeping a macro clock row's spread
      - the same
      - diode stage; the propagated version leaves func hold at +0.002 ns at fast, and no trial kept the rows' spread
      - +0.338 (extracted, propagated version)

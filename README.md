@@ -99,7 +99,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 * Release 3.0 is revision C, a new all-layer layout of the corrected source (runs/revision_c_source.rst, runs/revision_c_flow.rst). The source keeps a BIST start written in the first `hclk` cycles after `rst_core_n` rises, which the core refuses, where the first source of release 3.0 dropped it; the test `bist_after_reset` fails on that source and passes on the mended one. Its layout takes rebuffer chains out after each setup repair, buffers distant gate enable drivers, and adds a clock trim stage and a third macro clock lead round after revision B's two (doc/plan.rst, section Revision C). The recorded sign-off run on its final database ended SIGNOFF PASS, 30 passed (runs/revision_c_signoff.rst), and every own check passes on it. Release 3.0 is not yet released: the clean-checkout `make signoff` and the `--release` run are still to be made.
 * The first layout of release 3.0 (commit 1dd366b, the source before its last mend) and its recorded sign-off run are kept in runs/revision_c_flow.rst and runs/revision_c_signoff.rst. The layout of the mended source without the trim stage failed the sign-off clock-pin slew at typical on four pins and the own clock-tree check on the flop spread and 14 macro clock pins; its sign-off run was stopped during DRC (runs/revision_c_flow.rst).
-* Revision C's final database at commit 95f14a9, which the recorded sign-off run passed, breaks the kit's antenna ratio on the four clock pins of `clk_macro_8_net` (219.60 to 220.27 against 200) when the metal and gates inside the SRAMs are counted, which neither the sign-off antenna step nor the kit's deck does. The flow now puts a diode beside every SRAM input pin and every cell input that an SRAM output drives, sizes up the data drivers that the diodes slow, puts any pin whose strict estimate stays over 190 behind a buffer, runs three more lead rounds, and checks the GDS with a stricter copy of the kit's deck (`make c-antenna-check`). The final database of that flow at commit 499a20c passes the check, with setup +0.311 ns at slow and hold +0.041 ns at fast on the flow's timer, but the port group `u_buf0.u_depth_b_gate` has leads of 0.236 to 0.355 ns against the plan's window of 0.25 to 0.35 ns. Its diode stage timed with ideal clocks, so it repaired hold where the tree did not need it; the stage now sets propagated clocks. Trials on the routed database show that the diode stage's new routes move a row's macro clock net from Metal5 to Metal3, which changes the spread of that row's leads, and neither the router's clock layers nor a buffer before the middle macro kept the spread (runs/revision_c_antenna.rst). The head's flow has not been run to a final database, and no database with the diodes has had a sign-off run or any own check but the strict antenna check; views_3.0 and the layout picture are of the database of 499a20c. Release 3.0 stays unreleased.
+* Revision C's final database at commit 95f14a9, which the recorded sign-off run passed, breaks the kit's antenna ratio on the four clock pins of `clk_macro_8_net` (219.60 to 220.27 against 200) when the metal and gates inside the SRAMs are counted, which neither the sign-off antenna step nor the kit's deck does. The flow now puts a diode beside every SRAM input pin and every cell input that an SRAM output drives, sizes up the data drivers that the diodes slow, puts any pin whose strict estimate stays over 190 behind a buffer, runs three more lead rounds, and checks the GDS with a stricter copy of the kit's deck (`make c-antenna-check`). The final database of that flow at commit 499a20c passes the check, with setup +0.311 ns at slow and hold +0.041 ns at fast on the flow's timer, but the port group `u_buf0.u_depth_b_gate` has leads of 0.236 to 0.355 ns against the plan's window of 0.25 to 0.35 ns. Its diode stage timed with ideal clocks, so it repaired hold where the tree did not need it; the stage now sets propagated clocks. Trials on the routed database show that the diode stage's new routes move a row's macro clock net from Metal5 to Metal3, which changes the spread of that row's leads, and neither the router's clock layers, a higher Metal3 derating nor a buffer for the middle macro kept the spread (runs/revision_c_antenna.rst). The head's flow has not been run to a final database, and no database with the diodes has had a sign-off run or any own check but the strict antenna check; views_3.0 and the layout picture are of the database of 499a20c. Release 3.0 stays unreleased.
 * Revision C misses the clock-tree stage bars and the tail of the wire estimates on its routed database before its later stages, as revision B did (signoff/pending, `c_clock_tree`, `c_tail_check`), and revision B's rows `b_clock_tree` and `b_tail_check` stand for release 2.0's layout.
 * The new tests of release 3.0 are zero-delay RTL simulations, which show the held-word fault only at some reset phases and the idle clock check only through an assertion (runs/revision_c_source.rst).
 * Release 2.1 (commit e649522) is signed off by its clean-checkout run (runs/release_2.1.rst), and release 2.0 (commit 69b84da) by its own (runs/release_2.0.rst).
