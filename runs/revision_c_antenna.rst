@@ -134,11 +134,11 @@ The diode stage of commit 499a20c never set the propagated clocks that every oth
      - +0.042 / -0.012
    * - output of the stage now, propagated clocks (its own report)
      - +0.338 / +2.747
-     - +0.015 / +0.002
+     - +0.038 / +0.010
      - +0.198 / +0.071
      - +0.198 / +0.075
 
-With ideal clocks the stage mended hold where the tree did not need it and left the shift mode's miss of -0.012 ns at fast, and besides its 3,866 diodes it added 218 cells, where the stage now adds 14, and routed 3,549 nets again against 3,149. Its own report of hold before its repair, such as the -0.101 ns at slow above, is an ideal-clock reading. With propagated clocks, the diodes and the sized drivers leave func hold at +0.002 ns at fast, under the goal of +0.03 ns. The lead round that follows repairs hold to 0.04 ns in every mode when it swaps a cell, and a round without a swap carries the figure over, so that the sign-off run judges it.
+With ideal clocks the stage mended hold where the tree did not need it and left the shift mode's miss of -0.012 ns at fast, and besides its 3,866 diodes it added 218 cells, where the stage now adds 14, and routed 3,549 nets again against 3,149. Its own report of hold before its repair, such as the -0.101 ns at slow above, is an ideal-clock reading. With propagated clocks, the diodes and the sized drivers leave func hold at +0.010 ns at fast, under the goal of +0.03 ns. The lead round that follows repairs hold to 0.04 ns in every mode when it swaps a cell, and a round without a swap carries the figure over, so that the sign-off run judges it.
 
 Lead spread trials
 ------------------
@@ -181,7 +181,7 @@ The same trials show why a diode stage moves the macro clock leads. A row's macr
 
 Four ways of keeping a row's spread were tried on these databases, and none served:
 
-* Routing the clocks on Metal4 and Metal5 alone, with the macro clock nets also marked as clock nets: every route and lead came out as without it. The tree stage builds these nets itself, as signal nets, and the incremental global route did not apply the clock layers to them even once they were marked.
+* Routing the clocks on Metal4 and Metal5 alone, with and without the macro clock nets marked as clock nets: the macro clock rows were routed wire for wire as without it. The tree stage builds these nets itself, as signal nets, and the incremental global route did not apply the clock layers to them even once they were marked.
 * The global route's Metal3 derating raised from 0.35 to 0.90 for the stage's reroute: two rows came back to Metal5 almost whole (``clk_macro_3_net`` 1,495 um, ``clk_macro_9_net`` 1,506 um) and two stayed half on Metal3, and the spreads became 0.087, 0.100, 0.047 and 0.049 ns in the order of the table. A row on Metal5 alone still spread more than before the diodes (0.087 against 0.064 ns), so the layer is not the only cause. That row's wire grew from 1,537 um to 1,640 um, mostly Metal2 and Metal4 to the diodes, and the rest of the change was not traced. With the derating, the strict estimate read 135.5 at worst and no pin needed a buffer, detailed routing took 277 s against 450 s, and func hold ended at +0.000 ns at fast.
 * A buffer in series before the middle macro's two clock pins, in the size that gave the smallest spread on the estimates (``sg13g2_buf_8``): the estimates of the rerouted row read its leads 0.1 to 0.2 ns high, and after extraction the two groups spread over 0.165 and 0.156 ns, wider than before.
 * A buffer of its own for the middle macro, fed from the row driver's input beside it: the estimates put the middle macro a further 0.09 to 0.20 ns ahead in every size from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, since the row driver's delay under the whole row's load is what the middle macro shares with the outer ones. The trial was stopped before routing.

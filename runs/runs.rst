@@ -411,10 +411,10 @@ without the macros.
      - revision_c_antenna.rst
    * - diode stage trials on that layout's routed database, 4 threads: as at 499a20c (ideal clocks), with propagated clocks, and four ways of keeping a macro clock row's spread
      - the same
-     - diode stage; the propagated version leaves func hold at +0.002 ns at fast, and no trial kept the rows' spread
+     - diode stage; the propagated version leaves func hold at +0.010 ns at fast, and no trial kept the rows' spread
      - +0.338 (extracted, propagated version)
      - not read
-     - +0.002 at fast (propagated version)
+     - +0.010 at fast (propagated version)
      - 0
      - router 0
      - not measured
