@@ -138,7 +138,7 @@ The diode stage of commit 499a20c never set the propagated clocks that every oth
      - +0.198 / +0.071
      - +0.198 / +0.075
 
-With ideal clocks the stage mended hold where the tree did not need it and left the shift mode's miss of -0.012 ns at fast, and besides its 3,866 diodes it added 218 cells, where the stage now adds 14, and routed 3,549 nets again against 3,149. Its own report of hold before its repair, such as the -0.101 ns at slow above, is an ideal-clock reading. With propagated clocks, the diodes and the sized drivers leave func hold at +0.010 ns at fast, under the goal of +0.03 ns. The lead round that follows repairs hold to 0.04 ns in every mode when it swaps a cell, and a round without a swap carries the figure over, so that the sign-off run judges it.
+With ideal clocks the stage mended hold where the tree did not need it and left the shift mode's miss of -0.012 ns at fast, and besides its 3,866 diodes it added 218 cells, where the stage now adds 14, and routed 3,549 nets again against 3,149. Its own report of hold before its repair, such as the -0.101 ns at slow above, is an ideal-clock reading. On the database after the third lead round (``make c-gds``, 8 threads), the stage with propagated clocks read setup +0.304 ns at slow and hold +0.031 ns at fast in func before its repair, where the sign-off run of the same layout at commit 95f14a9 read +0.0315 ns. With propagated clocks, the diodes and the sized drivers leave func hold at +0.010 ns at fast, under the goal of +0.03 ns. The lead round that follows repairs hold to 0.04 ns in every mode when it swaps a cell, and a round without a swap carries the figure over, so that the sign-off run judges it.
 
 Lead spread trials
 ------------------
